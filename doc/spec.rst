@@ -1,0 +1,617 @@
+fringe_tracker specification
+============================
+
+``fringe_tracker`` is the fringe-tracking processor of a six-telescope beam
+combiner. It integrates the correlator's visibilities into frames, searches 32
+trial delays per baseline for the group delay, measures the fine phase of the
+zero-offset trial, projects the 15 baseline delays onto six telescopes and runs
+a two-state Kalman update for each telescope. Six corrections per frame leave on
+a stream to the delay-line controller. A host configures the block over
+AHB-Lite, and a TAP runs the memory BIST and drives the chip's boundary
+register.
+
+The block is flat, in IHP SG13G2, with 13 single-port SRAM macros. Ports and
+registers are specified in the interface document (``doc/interface.rst``). This
+document gives the function bit-accurately, so that the reference model in
+``model/`` and the RTL can be compared word for word, and it derives the
+floorplan, clocking and budgets.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 8.333 ns (120 MHz, the correlator word rate)
+     - stream, accumulator, sweep, lanes, estimator, loop, registers, MBIST
+   * - ``clk_fabric``
+     - 10 ns
+     - AHB-Lite slave and its half of the request handshake
+   * - ``tck``
+     - 50 ns
+     - TAP
+
+The three clocks are asynchronous to each other. Every crossing goes through
+``ft_sync`` (two flops) or a handshake whose data is held stable while its
+request is synchronized.
+
+Each reset is asserted asynchronously. ``rst_core_n`` and ``rst_fabric_n`` are
+released through ``ft_reset_sync`` in their own domain. ``trst_n`` resets the
+TAP directly on assertion and release, and its release is timed by recovery and
+removal against ``tck`` (a synchronizer would swallow the first TCK edges, which
+IEEE 1149.1 counts). In ``test_mode`` the reset synchronizers are bypassed.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - All core registers take their reset values (``RUN`` and ``TABLES_VALID``
+       cleared, configuration at defaults, sticky bits cleared). The input, the
+       accumulator control, the sweep, the lanes, the estimator, the loop and
+       the output queue are emptied. A running BIST is abandoned and its status
+       cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the reset is
+       asserted. SRAM contents are not changed by the reset. An AHB transfer
+       while the core is in reset gets an ERROR response, and a transfer that the
+       core had not answered when its reset was asserted also ends with ERROR.
+   * - ``rst_fabric_n``
+     - The AHB slave returns to idle with ``ahb_hreadyout`` high and
+       ``ahb_hresp`` OKAY, and ignores transfers while the reset is asserted.
+       ``ahb_irq`` is low. A request that the core had not taken is abandoned. A
+       request that the core had taken is completed in the core and its response
+       is discarded. The core's registers are not changed by the reset.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE as the instruction,
+       ``bsr_mode``, ``bsr_capture``, ``bsr_shift``, ``bsr_update`` and ``tdo_oe``
+       low. A running BIST continues. A BIST start that was crossing to the core
+       is either delivered or dropped (the outcome is free).
+
+Minimum reset lengths. The clocks must run while a reset is asserted. Each reset
+is held low for at least the number of cycles below of every clock that it must
+clear. Four cycles cover the two-flop synchronizer that carries the reset state
+into the other domain, plus the handshake stage behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``clk_core`` cycles
+     - ``clk_fabric`` cycles
+     - ``tck`` cycles
+   * - ``rst_core_n``
+     - 4
+     - 4
+     - (none)
+   * - ``rst_fabric_n``
+     - 4
+     - 4
+     - (none)
+   * - ``trst_n``
+     - 4
+     - (none)
+     - 2
+
+The first transfer may be presented in the first cycle after the release has
+passed the synchronizer. No port accepts a transfer while the logic behind it is
+in reset.
+
+Data flow
+---------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - baselines per dump
+     - 15
+   * - spectral channels
+     - 64
+   * - words per dump
+     - 960
+   * - dumps per frame (``DUMPS_PER_FRAME``)
+     - 1 to 64
+   * - trials per baseline
+     - 32 (trial 16 is the zero offset)
+   * - ``LANES``
+     - 4 (2 is also legal; trials per lane ``TPL`` = 32/``LANES``)
+   * - sweep slots per frame (``SLOTS``)
+     - 15 x 64 x ``TPL`` = 30,720/``LANES`` (7,680 at four lanes)
+
+Baselines are the pairs of telescopes in this order. The OPD of a baseline is
+the delay of its second telescope minus that of its first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - baseline
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - telescopes
+     - 0,1
+     - 0,2
+     - 0,3
+     - 0,4
+     - 0,5
+     - 1,2
+     - 1,3
+     - 1,4
+     - 1,5
+     - 2,3
+     - 2,4
+     - 2,5
+     - 3,4
+     - 3,5
+     - 4,5
+
+Input order
+~~~~~~~~~~~
+
+A word is accepted on each cycle with ``s_axis_tvalid`` and ``s_axis_tready``
+high. ``s_axis_tdata`` is ``{Q[15:0], I[15:0]}``, both two's complement.
+``s_axis_tuser`` is ``{dump_end, baseline[3:0], channel[5:0]}``.
+
+A dump is 960 words at positions p = 0 to 959. ``ORDER`` selects the expected
+baseline b and channel k of each position:
+
+* ``ORDER`` = 0, baseline-major: b = p div 64, k = p mod 64.
+* ``ORDER`` = 1, channel-major: b = p mod 15, k = p div 15.
+
+Every accepted word is checked against its position. An order error is any of:
+a baseline or channel other than expected, ``dump_end`` set at p < 959, or
+``dump_end`` clear at p = 959. An order error discards the frame in progress
+(it is not swept and gives no corrections), sets the sticky ``ORDER_ERROR``
+status bit, and starts a resynchronization.
+
+While resynchronizing, words are accepted and dropped without any check, until
+a word with ``dump_end`` set has been dropped. The next word is position 0 of
+the first dump of a new frame. The word that caused an order error is the first
+word of its resynchronization, so an early ``dump_end`` ends the
+resynchronization at once. A resynchronization also starts after each reset of
+the core, at the end of a BIST, and when ``RUN`` rises. While ``RUN`` is 0 every
+word is accepted and dropped, and a frame in progress when ``RUN`` falls is
+discarded.
+
+``s_axis_tready`` is low while the core is in reset and while a BIST runs (from
+the cycle it starts to the cycle it ends), and high otherwise.
+
+Accumulator
+~~~~~~~~~~~
+
+A frame is ``DUMPS_PER_FRAME`` dumps. Each position p has two 24-bit sums, I and
+Q. The word at position p is kept in bank ``p mod 4``, row ``p div 4`` (rows 0
+to 239 are used), as ``{Q[23:0], I[23:0]}``. Each bank is a pair of 256x48
+macros, one for each buffer, with its own adder.
+
+* In the first dump of a frame, the sum is the sign-extended input word.
+* In every later dump, the sum is the stored sum plus the sign-extended input.
+
+With 16-bit inputs and at most 64 dumps, a sum needs 22 bits, so 24 bits never
+overflow.
+
+The pipeline reads a word's row at cycle t, registers the read data at t+1, and
+writes the new sums at t+3. Consecutive positions step through the banks, and 3
+is not a multiple of 4, so the bank written at t+3 is never the bank read at
+t+3, whatever gaps the stream has.
+
+Block exponent. For a 24-bit sum v, let ``mag(v)`` be v when v >= 0 and
+``~v`` (bitwise) when v < 0. During the last dump of a frame every bank ORs the
+``mag`` of every I and Q sum that it writes. At frame end the four ORs are ORed
+into m. With n the position of the highest set bit of m plus one (n = 0 for
+m = 0), the frame's block exponent is e = max(0, n - 15). Since m < 2^22, e is
+0 to 7. The normalized value ``v >>> e`` then always fits in 16 bits.
+
+Frames and sweeps
+~~~~~~~~~~~~~~~~~
+
+The buffers swap at each accepted frame end. A sweep starts a fixed d cycles
+after the frame's last word (d at most 8, a constant of the RTL), latches its
+buffer select and block exponent, and runs ``SLOTS`` slots on consecutive cycles.
+
+Overrun rule. The decision is taken at the frame's last word, before the swap.
+Let the previous accepted frame end at cycle F0 and this one at F1. The frame is
+accepted if F1 - F0 >= ``SLOTS``, and always when no frame has been accepted
+since the last core reset. Otherwise it is an overrun: the frame is discarded,
+the buffers do not swap, and the sticky ``OVERRUN`` bit is set. Since every sweep
+starts exactly d cycles after its frame end and lasts ``SLOTS`` cycles, this is
+the same as requiring that the previous sweep has issued its last slot before
+the new sweep's first slot. Back-to-back frames of exactly ``SLOTS`` cycles (8
+dumps with no gaps at four lanes) therefore run without overrun.
+
+The sweep reads each sum of the frame once, in the first slot of its channel. Its
+last read of a buffer is slot ``SLOTS - TPL``, which comes before the next
+frame's first write into that buffer.
+
+Sweep and lanes
+~~~~~~~~~~~~~~~
+
+The sweep runs baseline by baseline (b = 0 to 14), channel by channel (k = 0 to
+63), and within a channel through the lane's trials (m = 0 to ``TPL`` - 1). In
+slot (b, k, m) lane l handles trial j = l x ``TPL`` + m.
+
+Normalization. In the first slot of channel k the sweep reads the sums of the
+position that holds (b, k) under ``ORDER`` and broadcasts
+
+* xI = sat16(sumI >>> e), xQ = sat16(sumQ >>> e),
+
+to every lane, through one register stage per lane. ``sat16`` saturates to the
+signed 16-bit range, and ``>>>`` is an arithmetic shift.
+
+Phasors. The phasor of trial j and channel k is a 32-bit word
+``{8'b0, wQ[11:0], wI[11:0]}`` in phasor macro j div 8, word k x 8 + j mod 8.
+At four lanes lane l reads macro l. At two lanes lane l reads macro 2l for
+m = 0 to 7 and macro 2l+1 for m = 8 to 15, and the select sits after the macros'
+output flops. The upper eight bits of a phasor word are ignored.
+
+Product and coherent sums. Each lane forms
+
+* yI = xI x wI - xQ x wQ,
+* yQ = xI x wQ + xQ x wI
+
+(16 x 12-bit signed products, 29-bit results) in two pipeline stages, and keeps
+for each of its trials the coherent sums CI[j] and CQ[j] over the 64 channels, 35
+bits each: the sums are cleared at k = 0 and never overflow, since
+64 x 2^28 < 2^34. A lane keeps its sums in a circular shift register as deep as
+its trial count.
+
+Power. After channel 63 of a baseline, each trial's power is
+
+* P[j] = (CI[j] >>> 17)^2 + (CQ[j] >>> 17)^2,
+
+the squares of the top 18 bits of each sum, an unsigned 36-bit value.
+
+Estimator
+~~~~~~~~~
+
+Peak. The peak trial j* of a baseline is the trial of the highest power. Among
+trials of equal highest power, the one with the smallest |j - 16| wins, and
+among those the lower j. A baseline with all powers equal (a zero signal) thus
+peaks at j* = 16.
+
+Group delay: g = (j* - 16) x ``TRIAL_STEP``, with ``TRIAL_STEP`` unsigned 16-bit.
+
+Phase. A 16-iteration CORDIC in vectoring mode, one iteration a cycle, takes the
+phase of trial 16's sums (CI[16], CQ[16]). The phase is a 16-bit two's complement
+fraction of a turn (one LSB is 2^-16 turn) and wraps modulo 2^16. Exactly:
+
+1. If CI = CQ = 0, the phase is 0.
+2. Otherwise x = CI and y = CQ, sign-extended to 38 bits. If x < 0, then
+   x = -x, y = -y and z = 0x8000, else z = 0.
+3. For i = 0 to 15: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i),
+   z' = z + A[i]; otherwise x' = x - (y >>> i), y' = y + (x >>> i),
+   z' = z - A[i]. All arithmetic on x and y is 38-bit, on z 16-bit.
+4. The phase is z after iteration 15.
+
+A[i] = round(atan(2^-i) / 2 pi x 2^16): 8192, 4836, 2555, 1297, 651, 326,
+163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+Unwrap. With ``WAVELENGTH`` (unsigned 16-bit, in OPD units) and its host-written
+reciprocal ``WAVELENGTH_RECIP`` (unsigned 24-bit, round(2^24 / ``WAVELENGTH``)
+saturated to 24 bits):
+
+* phase delay pd = (phase x ``WAVELENGTH``) >>> 16,
+* difference q = g - pd,
+* whole wavelengths n = (q x ``WAVELENGTH_RECIP`` + 2^23) >>> 24,
+* fine OPD f = sat24(pd + n x ``WAVELENGTH``).
+
+Fringe test. With e the frame's block exponent, the baseline has no fringe when
+P[j*] x 4^e < ``FRINGE_THRESHOLD`` (unsigned 32-bit; the product is formed at
+full width). The factor 4^e undoes the normalization, so a baseline's verdict
+does not change when a sum elsewhere in the frame moves the exponent.
+
+Each baseline's estimate is complete within the 64 x ``TPL`` slots of the next
+baseline.
+
+Loop update
+~~~~~~~~~~~
+
+The loop table (one 256x32 macro) holds the projection matrix, the gains, the
+state and the last frame's baseline values. Its layout is in the interface
+document. Coefficients P[t][b] are signed 16-bit with 14 fraction bits. Gains
+Kp[t] and Kr[t] are signed 16-bit with 15 fraction bits. The state p[t]
+(position) and r[t] (rate) is signed 32-bit with 8 fraction bits, in OPD units.
+
+Prediction. Each telescope's predicted position is pp[t] = sat32(p[t] + r[t]),
+from the state left by the previous frame.
+
+Baseline value. For baseline b between telescopes i and j, the value entered
+into the projection is
+
+* the fine OPD f when the baseline has a fringe,
+* the predicted baseline OPD sat24((pp[j] >>> 8) - (pp[i] >>> 8)) when it has
+  none, so that a missing measurement leaves the prediction unchanged.
+
+A baseline without a fringe still sets its bit in ``NOFRINGE``.
+
+Projection. After each baseline, for each telescope t, the 44-bit sum
+acc[t] += P[t][b] x value_b. After the last baseline
+z[t] = sat24((acc[t] + 2^13) >>> 14).
+
+Kalman update, for each telescope t, with one shared multiplier:
+
+* e = sat32((z[t] << 8) - pp[t])
+* p[t] = sat32(pp[t] + ((Kp[t] x e + 2^14) >>> 15))
+* r[t] = sat32(r[t] + ((Kr[t] x e + 2^14) >>> 15))
+* correction[t] = sat24(-(p[t] >>> 8))
+
+The new state is written back to the loop table, and the baseline values of the
+frame to words 0x80 to 0x8E.
+
+Output queue
+~~~~~~~~~~~~
+
+A frame's six corrections form one packet, committed when all six are computed.
+Beat t carries ``{5'b0, t[2:0], correction[t]}``, and beat 5 has ``m_axis_tlast``.
+The queue holds one packet on the port and one waiting.
+
+* A committed packet goes to the port if the port is free, else it waits.
+* A packet committed while one is already waiting replaces the waiting packet
+  whole and sets the sticky ``OUT_OVERRUN`` bit.
+* A beat once presented never changes until its handshake, and the packet on the
+  port is never replaced.
+* When the packet on the port completes, the waiting packet moves to the port.
+
+At commit the status word ``NOFRINGE`` takes the frame's no-fringe bits,
+``FRAME_COUNT`` is incremented and the sticky ``FRAME_DONE`` bit is set.
+
+Latency
+~~~~~~~
+
+From the handshake of a frame's last word to the handshake of its sixth
+correction, with ``m_axis_tready`` high and the port free, the latency is the
+constant ``SLOTS`` + T cycles. T is fixed by the RTL and must be at most 256.
+The plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after frame end
+     - cycles (estimate)
+   * - last write, block exponent, sweep start (d)
+     - 8
+   * - sweep
+     - ``SLOTS`` (7,680 at four lanes)
+   * - lane pipeline, power, peak
+     - 10
+   * - CORDIC overhang past the peak
+     - 4
+   * - unwrap and last projection
+     - 15
+   * - Kalman update, six telescopes, one shared multiplier
+     - 60
+   * - output, six beats
+     - 6
+   * - tail T
+     - about 103, limit 256
+
+The workload test measures the real T.
+
+Host, test and resets
+---------------------
+
+Idle and table access
+~~~~~~~~~~~~~~~~~~~~~
+
+``IDLE`` is set while ``RUN`` is 0, no BIST runs, and the sweep, the lanes, the
+estimator, the loop and the output queue are empty. The registers live in the
+core domain and every AHB access is carried across by a request and acknowledge
+handshake.
+
+* Table accesses (phasor and loop windows) are allowed only while ``IDLE`` is
+  set. Otherwise the slave answers with ERROR and nothing changes.
+* Writes to the configuration registers (``ORDER``, ``DUMPS_PER_FRAME``,
+  ``TRIAL_STEP``, ``WAVELENGTH``, ``WAVELENGTH_RECIP``, ``FRINGE_THRESHOLD``) are
+  accepted only while ``IDLE`` is set, and get ERROR otherwise. A sweep
+  therefore never sees a configuration change, and the two wavelength words are
+  always a matched pair.
+* ``RUN`` can be set only together with or after ``TABLES_VALID``, and never
+  while a BIST runs or in the cycle a BIST starts. Such a write gets ERROR and
+  changes nothing.
+
+BIST
+~~~~
+
+The memory BIST tests all 13 macros through their BIST ports at 120 MHz. Each
+macro is tested with March C- (up and down address orders, read and write
+elements as usual) with a solid and a checkerboard background, and then one
+pass of LFSR data: a write of every address in ascending order, then a read of
+every address compared with the regenerated sequence. The LFSR is a pattern
+source of the kind described in "Design and Implementation of BIST Architecture
+for Low Power VLSI Applications using Verilog", section 2 (Methodology, "Pattern
+Generator or LFSR"). Every read is compared, so the result is pass or fail for
+each macro, rather than a signature.
+
+Start rules:
+
+* A start is accepted only while ``IDLE`` is set. A host start at any other time
+  gets ERROR. A TAP start at any other time is refused and sets the refused bit
+  of the result.
+* A start while the BIST runs is ignored (the host gets ERROR, the TAP's refused
+  bit is set).
+* Starts from the TAP and the host in one core cycle make one run.
+* A TAP start and a host write that sets ``RUN`` in the same core cycle: the BIST
+  wins and the write gets ERROR.
+
+Functional ``MEN`` of every macro is held low from one cycle before to one cycle
+after each change of ``A_BIST_EN``. The BIST destroys the tables, so it clears
+``TABLES_VALID``, and ``RUN`` cannot be set until the host sets that bit again
+after reloading them. At the end of the BIST the input resynchronizes.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The boundary
+register is in the chip's pad ring, driven through the ``bsr_`` ports, so
+SAMPLE/PRELOAD and EXTEST select it. Private instructions start the BIST and read
+its result. ``tdo`` and ``tdo_oe`` change on the falling edge of TCK. Instruction
+codes and register lengths are in the interface document.
+
+Scan
+----
+
+Every flop except the TAP's and the spares' is a scan flop, in 8 chains ordered
+by placement: 7 on ``clk_core``, balanced by length, and 1 on ``clk_fabric``,
+which is shorter. No chain ends on a synchronizer's first stage. In ``shift``
+mode the tester drives ``clk_core`` and ``clk_fabric`` at 20 MHz. ``scan_en``
+enables every clock gate and disables every macro, and ``test_mode`` bypasses the
+reset synchronizers. Clock gates stand wherever enables exist, from
+``ft_clock_gate`` in the RTL and from synthesis.
+
+Floorplan and budgets
+---------------------
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - read at slow (ns)
+     - data input hold at slow (ns)
+   * - 256x48 (accumulator)
+     - 8
+     - 596.48 x 118.78
+     - 5.32
+     - 1.1
+   * - 512x32 (phasor)
+     - 4
+     - 416.64 x 191.34
+     - 6.45
+     - 0.93
+   * - 256x32 (loop)
+     - 1
+     - 416.64 x 118.78
+     - 5.19
+     - 0.93
+
+Every macro output is registered right at the macro with nothing in front of the
+flop, and every macro input comes straight from a flop. The phasor read leaves
+about 1.0 ns of the 8.333 ns period after the 5% derate, 0.25 ns uncertainty and
+setup, so the macros' clock pins are tapped from the tree about 0.5 ns ahead of
+the registers. That also pays for the SRAM input hold, which needs about two
+delay cells at every data input.
+
+Outline
+~~~~~~~
+
+Every macro has a 10 um halo, and each pair of macros faces one 80 um channel
+between their pin edges (60 um of it placeable), which holds the logic that
+drives and captures those pins, hold cells included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - mm2
+   * - eight 256x48 macros with halos, 616.48 x 138.78 um each
+     - 0.684
+   * - four 512x32 macros with halos, 436.64 x 211.34 um each
+     - 0.369
+   * - one 256x32 macro with halo, 436.64 x 138.78 um
+     - 0.061
+   * - keep-out, 120 x 120 um
+     - 0.014
+   * - standard cells at 52% (plan estimate 0.57 mm2 of cells)
+     - 1.096
+   * - core
+     - 2.22
+
+A 1.4:1 core of 2.22 mm2 is about 1,765 x 1,260 um. The flow derives the outline
+from the synthesized cell area in the same way, and the figure from the first
+synthesis is recorded under ``runs/``.
+
+Regions:
+
+* South row, west two thirds: accumulator banks 0 and 1, two pairs side by side
+  (2 x 596.48 + 40 = 1,233 um wide, 2 x 118.78 + 80 = 318 um tall), flush with
+  the south and west core edges.
+* North row, west two thirds: banks 2 and 3 the same way along the north edge.
+* Middle band (1,260 - 2 x 318 = 624 um tall at four lanes), west: stream input
+  registers by the west pins, order check, frame control, sweep and normalizer.
+* Middle band, centre: the four phasor macros as two mirrored pairs (lanes 0/1
+  and 2/3), each 2 x 191.34 + 80 = 463 um tall, each lane's datapath in its
+  channel.
+* East third: estimator, loop, the 256x32 macro with its pins facing the loop
+  logic, output registers by the east pins, and host, CDC, MBIST controller and
+  TAP at the south by their pins.
+* Keep-out: 120 x 120 um at the north-east corner of the die, empty on every
+  layer, and left open in the LEF.
+
+At two lanes the 52% outline shrinks to about 1,654 x 1,182 um and the east third
+can no longer take the 256x32 macro, so ``LANES`` = 2 needs a new arrangement.
+
+Macros are placed in N, FN, S or FS only, on the manufacturing grid. Signals
+route on Metal2 to Metal5 and may use TopMetal1. Nothing of the block is on
+TopMetal2.
+
+Power
+~~~~~
+
+The chip's TopMetal2 straps cross the block in two rows, at 25% and 75% of the
+height, each row a VDD and a VSS strap 30 um apart. Where they cross the block's
+TopMetal1 straps at 1/6, 1/2 and 5/6 of the width, the block has its supply
+pins: six a rail, which are the sign-off power sources. The grid is Metal1
+rails, Metal5 straps (also across the macros' Metal4 supply pins) and TopMetal1
+straps.
+
+The static IR-drop limit is 2% of the supply at 1.25 times the power of the
+sustained workload. Static drop is linear in current, so the limit is 1.6% at
+the workload's own power, 19.2 mV of 1.2 V at the typical corner.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - phasor read to flop at slow
+     - about 1.0 ns after derate, uncertainty and setup, plus 0.5 ns of early
+       macro clock
+   * - SRAM data input hold at slow
+     - 1.1 ns (256x48), 0.93 ns (others), address 0.85 to 0.9 ns
+   * - latency tail T
+     - at most 256 cycles (estimate about 103)
+   * - shortest frame
+     - ``SLOTS`` cycles, sweeps back to back
+   * - IR drop
+     - 1.6% at the workload's power
+   * - cells at four lanes
+     - about 21,000 in the lanes and 10,000 elsewhere (plan estimate), plus
+       hold cells at macro inputs
+
+Verification
+------------
+
+The reference model (``model/``) implements this document bit for bit and gives
+the expected corrections, baseline values, no-fringe bits and status for the
+generated cases in ``tests/cases/``. The self-checking top-level testbench is
+written from this document and the interface document, and its runs are listed
+in ``doc/design_review.rst`` against the review findings they cover.
