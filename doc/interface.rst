@@ -290,9 +290,9 @@ Loop table
    * - 16t + b (t = 0 to 5, b = 0 to 14)
      - P[t][b], [15:0] signed, 14 fraction bits; [31:16] ignored
    * - 0x60 + t
-     - Kp[t], [15:0] signed, 15 fraction bits
+     - Kp[t], [15:0] signed, 15 fraction bits; [31:16] ignored
    * - 0x68 + t
-     - Kr[t], [15:0] signed, 15 fraction bits
+     - Kr[t], [15:0] signed, 15 fraction bits; [31:16] ignored
    * - 0x70 + t
      - p[t], signed 32-bit, 8 fraction bits, OPD units
    * - 0x78 + t

@@ -221,8 +221,9 @@ Block exponent. For a 24-bit sum v, let ``mag(v)`` be v when v >= 0 and
 ``~v`` (bitwise) when v < 0. During the last dump of a frame every bank ORs the
 ``mag`` of every I and Q sum that it writes. At frame end the four ORs are ORed
 into m. With n the position of the highest set bit of m plus one (n = 0 for
-m = 0), the frame's block exponent is e = max(0, n - 15). Since m < 2^22, e is
-0 to 7. The normalized value ``v >>> e`` then always fits in 16 bits.
+m = 0), the frame's block exponent is e = max(0, n - 15). A sum's magnitude is
+below 2^21, so m < 2^21 and e is 0 to 6 (the register field has 3 bits). The
+normalized value ``v >>> e`` then always fits in 16 bits.
 
 Frames and sweeps
 ~~~~~~~~~~~~~~~~~
@@ -468,6 +469,12 @@ register is in the chip's pad ring, driven through the ``bsr_`` ports, so
 SAMPLE/PRELOAD and EXTEST select it. Private instructions start the BIST and read
 its result. ``tdo`` and ``tdo_oe`` change on the falling edge of TCK. Instruction
 codes and register lengths are in the interface document.
+
+The receiver samples ``tdo`` on the next rising edge, half a period after it
+changes, so the 25 ns budget that the SDC counts from the falling edge is shared
+with the chip. The block must have ``tdo`` and ``tdo_oe`` valid within 5 ns of the
+falling edge at the slow corner, which leaves the chip 20 ns for its routing,
+output pad, board and receiver setup.
 
 Scan
 ----

@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below came with a failing case worked
+through by hand. A second reading of the plan and the requirements later added
+findings S1 to S6. Every row names the testbench run (``tb/``, by its plusargs)
+or the flow run that covers it. Where that run does not exist yet, the row says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Four lanes, 8-dump frames of 7,680 cycles. The next frame ends while the
+       previous sweep has 8 slots left, so a rule of "sweep still running at
+       frame end" discards every second frame.
+     - serious
+     - A frame is an overrun only if it ends less than ``SLOTS`` cycles after
+       the previous accepted frame. Sweeps run back to back and latch their
+       buffer select and block exponent at start.
+     - ``+test=workload`` (back-to-back shortest frames, no overrun, constant
+       latency)
+   * - R2
+     - A column of four accumulator pairs needs 1,250 um of core height, more
+       than the 52% outline gives at two lanes.
+     - serious
+     - Macros in rows along the north and south edges with 10 um halos and
+       80 um channels, leaving a 624 um middle band at four lanes. ``LANES`` = 2
+       needs a new arrangement.
+     - floorplan and placement run at the synthesized ``LANES``, and the
+       floorplan check
+   * - R3
+     - A BIST started at sweep slot 3,000 raises ``A_BIST_EN`` with functional
+       ``MEN`` high, the lanes read March data and six wrong corrections leave.
+     - serious
+     - BIST starts only while ``IDLE``. Functional ``MEN`` is held low a cycle
+       either side of each ``A_BIST_EN`` change. ``TABLES_VALID`` is cleared
+       and needed for ``RUN``.
+     - ``+test=access`` (host and TAP starts during traffic, both at once),
+       ``+test=mbist``
+   * - R4
+     - TDO changes on the falling edge, so a 25 ns output delay from the next
+       rising edge leaves the block no time.
+     - serious
+     - ``tdo`` and ``tdo_oe`` launch on the falling edge and their budget counts
+       from that edge, with the reason in the SDC.
+     - sign-off timing in every mode (not run yet), ``+test=tap`` for the edge
+   * - R5
+     - The 512x32 phasor read takes 6.45 ns at slow, and SRAM data input hold
+       is 0.93 to 1.1 ns, so inputs straight from a flop miss hold by about
+       0.8 ns.
+     - moderate
+     - Per-macro figures in the specification, the two-lane phasor select after
+       the output flops, macro clocks tapped about 0.5 ns early, hold cells in
+       the channel budget.
+     - placed timing at slow with the SRAM paths reported; hold at slow and fast
+       after the clock tree (not run yet)
+   * - R6
+     - The host clears ``RUN`` at slot 3,000 and writes a phasor a few cycles
+       later while the lanes still read their macros.
+     - moderate
+     - Table access only while ``IDLE``, else ERROR.
+     - ``+test=access``
+   * - R7
+     - Core reset ends at word 471 of a dump, and the first word accepted is
+       checked against position 0, so a false order error is set.
+     - moderate
+     - After a reset, a BIST or ``RUN`` rising the input drops words without
+       checking until a dump end.
+     - ``+test=resets``, ``+test=stream_errors``
+   * - R8
+     - The requirements give no word order, and channel-major order collides on
+       every cycle under a bank map by channel.
+     - moderate
+     - Sums stored by arrival position (bank = p mod 4), ``ORDER`` selects the
+       order that is checked, the sweep maps (b, k) to p.
+     - ``+test=workload`` in both orders (``workload_baseline``,
+       ``workload_channel``)
+   * - R9
+     - A baseline with zero visibilities has 32 equal powers and a zero vector,
+       so a strict peak gives trial 0 and a CORDIC about 100 degrees.
+     - moderate
+     - Ties go to the trial nearest 16, the CORDIC returns 0 for a zero vector,
+       and a baseline below ``FRINGE_THRESHOLD`` sets its no-fringe bit.
+     - ``+test=fringe`` (``fringe_edge``)
+   * - R10
+     - ``m_axis_tready`` low for 10,000 cycles with 7,680-cycle frames leaves
+       the second packet with nowhere to go.
+     - moderate
+     - One packet on the port and one waiting, a newer one replaces the waiting
+       one whole and sets ``OUT_OVERRUN``, a presented beat never changes.
+     - ``+test=backpressure``
+   * - R11
+     - EXTEST and SAMPLE/PRELOAD mapped to BYPASS give a board test a 1-bit
+       register.
+     - moderate
+     - ``bsr_`` ports drive the pad ring's boundary register, and both
+       instructions select it.
+     - ``+test=tap`` with a boundary-register model in the testbench
+   * - R12
+     - An ECO downsizes a buffer and leaves a gap that takes a decap, but only
+       filler goes in after routing.
+     - moderate
+     - Decaps go in again after the last cell change, then filler.
+     - decap check on the final DEF (not built yet, it needs the routed layout)
+   * - R13
+     - ``dump_end`` is missing on word (14, 63), the next (0, 0) matches, and
+       the frame silently gains a dump.
+     - minor
+     - ``dump_end`` must be on position 959 exactly, anything else is an order
+       error.
+     - ``+test=stream_errors`` (dropped and early ``dump_end``)
+   * - R14
+     - A TAP behind a two-stage reset synchronizer is still in reset on the first
+       TCK edge after TRST release.
+     - minor
+     - ``trst_n`` resets the TAP directly, timed by recovery and removal.
+     - ``+test=tap`` (TMS on the first TCK edge after release)
+   * - R15a
+     - The CORDIC of baseline 14 ends about 4 cycles after the peak, which the
+       latency table left out.
+     - minor
+     - Row added, tail about 103 cycles.
+     - ``FIGURE latency_cycles`` of ``+test=workload``
+   * - R15b
+     - At two lanes a lane reading its two macros alternately scrambles the
+       trial order.
+     - minor
+     - Macro 2l for the first 8 trials, then 2l+1.
+     - a two-lane build's workload (only if ``LANES`` = 2 is chosen)
+   * - R15c
+     - ``ahb_htrans[0]`` is not needed and fails an unread-input check.
+     - minor
+     - Listed as an unread input with its reason.
+     - sign-off structure check (not run yet)
+   * - R15d
+     - About 100 to 300 fabric flops against about 1,000 per core chain, so
+       eight balanced chains cannot hold.
+     - minor
+     - Seven core chains balanced, the fabric chain shorter.
+     - floorplan and scan check on the placed design
+   * - R15e
+     - A 200 um spare grid leaves flops up to 200 um from a group.
+     - minor
+     - Grid of at most 150 um and groups in every channel.
+     - spare-distance check (not built yet, spares come with the clock tree)
+   * - R15f
+     - VDD and VSS taps had the same coordinates.
+     - minor
+     - Each TopMetal2 row is a VDD and a VSS strap 30 um apart.
+     - sign-off ir with twelve sources (not run yet), floorplan check of the
+       supply pins
+   * - R15g
+     - ``s_axis_tready`` and ``m_axis_tready`` had no budget.
+     - minor
+     - Each takes its edge's budget in the other direction.
+     - ``signoff run --early`` (sdc check)
+   * - S1
+     - Telescope 1 at OPD 3,000, the others at 0, state settled at 2,500. One
+       of its baselines drops below threshold and enters as 0, so z falls to
+       2,000 and position and rate are pulled off.
+     - moderate
+     - A no-fringe baseline enters the projection as its predicted OPD, the
+       difference of its telescopes' predicted positions.
+     - ``+test=fringe`` (``fringe_edge``), reference model
+   * - S2
+     - A sum elsewhere in the frame grows from 32,767 to 32,768, the block
+       exponent rises, and a steady baseline's power falls below a fixed
+       threshold.
+     - moderate
+     - The threshold compares the peak power times 4^e.
+     - ``+test=fringe`` (``fringe_edge``)
+   * - S3
+     - TDO is sampled half a period after it changes, so a block path of 20 ns
+       meets the 25 ns budget and leaves the chip 5 ns.
+     - moderate
+     - The specification asks for ``tdo`` and ``tdo_oe`` valid within 5 ns of
+       the falling edge, and the integration notes give the chip the other
+       20 ns.
+     - TDO arrival check on the placed timing (not built yet)
+   * - S4
+     - Four lanes, 7-dump frames with 955 idle cycles end 7,675 cycles apart.
+       A test made when the sweep is due lets two sweeps overlap and the
+       buffers swap before the old sweep's last read.
+     - moderate
+     - The decision is taken at the frame's last word, before the swap, by the
+       ``SLOTS`` spacing of accepted frames.
+     - ``+test=overrun`` (``overrun`` case)
+   * - S5
+     - The host clears ``RUN`` after a sweep has started and writes ``ORDER``,
+       so the sweep reads the wrong sums.
+     - moderate
+     - Configuration writes are accepted only while ``IDLE``, else ERROR.
+     - ``+test=access``
+   * - S6
+     - A TAP BIST start and a host write of ``RUN`` = 1 in one core cycle are
+       both accepted, and frames run on test patterns.
+     - moderate
+     - The BIST wins, and a write that sets ``RUN`` in that cycle or during the
+       BIST gets ERROR.
+     - ``+test=access``
