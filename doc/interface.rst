@@ -164,6 +164,12 @@ A transfer gets ERROR, and has no effect, when:
 
 Writes to read-only registers are ignored with an OKAY response.
 
+The core's reset state reaches the slave through a synchronizer. A transfer
+whose address phase comes less than 3 ``clk_core`` cycles plus 2 ``clk_fabric``
+cycles after ``rst_core_n`` rises still gets ERROR. After ``rst_fabric_n``
+rises, the slave takes a new transfer after at most 6 ``clk_fabric`` cycles. A
+register read takes about 9 wait states.
+
 Registers
 ~~~~~~~~~
 
@@ -184,7 +190,7 @@ Registers
      - ``CAPS``
      - RO
      - see fields
-     - [7:0] ``LANES``, [15:8] trials per lane (32/``LANES``)
+     - [7:0] ``LANES``, [15:8] trials per lane (32/``LANES``), [31:16] zero
    * - 0x0008
      - ``CTRL``
      - RW
@@ -273,8 +279,10 @@ Registers
 ``STATUS`` bits [12:8] ANDed with ``IRQ_ENABLE``, synchronized into the fabric
 domain. ``PASS`` is ``DONE`` with no ``FAIL`` bit set. ``BIST_DONE`` and ``DONE``
 are set when a run ends, ``FAIL`` and ``PASS`` hold the last run's result and
-are cleared when a run starts. ``TAP_REFUSED`` is set when a TAP start is
-refused and cleared when a run starts.
+are cleared when a run starts, as is ``DONE``. ``TAP_REFUSED`` is set when a
+TAP start is refused and cleared when a run starts. A table access still waiting
+for its macro when a BIST starts ends with ERROR. A run takes 11,275 core cycles
+(about 94 us).
 
 Macro index of the ``FAIL`` bits: 0 to 7 accumulator bank b buffer u as 2b + u,
 8 to 11 phasor macro q, 12 the loop table.
