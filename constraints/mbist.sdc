@@ -1,0 +1,20 @@
+# MEMORY BIST MODE
+# The BIST runs at full core speed through the macros' BIST ports, so the clocks are functional.
+set constraints [file dirname [info script]]
+set clk_core_period 8.333
+set clk_fabric_period 10.0
+set tck_period 50.0
+source $constraints/clocks.sdc
+
+# Scan is off while the BIST runs
+set_case_analysis 0 [get_ports scan_en]
+# Reset synchronizers are in use
+set_case_analysis 0 [get_ports test_mode]
+
+source $constraints/ports.sdc
+source /opt/signoff/sdc.tcl
+source $constraints/stream.sdc
+source $constraints/host.sdc
+source $constraints/tap.sdc
+source $constraints/scan_idle.sdc
+source $constraints/crossings.sdc

@@ -1,0 +1,286 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set build $::env(FLOW_BUILD)
+set tech_lef $::env(FLOW_TECH_LEF)
+set cell_lef $::env(FLOW_CELL_LEF)
+set macro_lefs $::env(FLOW_MACRO_LEFS)
+set cell_lib $::env(FLOW_CELL_LIB)
+set macro_libs $::env(FLOW_MACRO_LIBS)
+
+# Settings of the tool that runs the flow, outside OpenROAD's commands, come from a hook that
+# is sourced once the design is loaded.
+proc apply_tool_hook {} {
+    if {[info exists ::env(FLOW_TOOL_HOOK)] && $::env(FLOW_TOOL_HOOK) ne ""} {
+        source $::env(FLOW_TOOL_HOOK)
+    }
+}
+
+proc read_libraries {} {
+    read_liberty $::cell_lib
+    foreach lib $::macro_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name} {
+    read_libraries
+    read_db $::build/$name.odb
+    apply_tool_hook
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb.tmp
+    file rename -force $::build/$name.odb.tmp $::build/$name.odb
+}
+
+proc um {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# CONSTRAINTS
+# A query in the constraints that finds nothing stops the run, so that a renamed port or
+# clock can't silently drop a constraint.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::strict_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} {
+        error "constraints $file: $message"
+    }
+}
+
+# Every endpoint has a clock and a required time, every register a clock. Scan data inputs
+# that are not stitched yet have no net and are no endpoints of any path, so they don't count.
+proc check_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+    set faults {}
+    set section ""
+    foreach line [split [read_text $report] \n] {
+        if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} continue
+        if {$section eq "unconstrained endpoints" && [regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+            set inst [[ord::get_db_block] findInst $inst_name]
+            if {$inst ne "NULL" && [[$inst findITerm $pin_name] getNet] eq "NULL"} continue
+        }
+        lappend faults "$section: $name"
+    }
+    if {[llength $faults]} {
+        error "timing constraints are incomplete ([llength $faults] faults, such as [lindex $faults 0]), see $report"
+    }
+}
+
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# MACROS
+proc macro_instances {master {pattern *}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Index words of a flattened name such as g_lane\[1\].u_lane.g_phasor\[0\].u_phasor.u_macro
+proc name_index {name word} {
+    if {![regexp "${word}\\\\?\\\[(\\d+)\\\\?\\\]" $name -> index]} {
+        error "$name has no index for $word"
+    }
+    return $index
+}
+
+# The keep-out in database units: the north-east corner of the die.
+proc keepout_box {} {
+    set die [[ord::get_db_block] getDieArea]
+    set size [dbu $::keepout_size]
+    list [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]
+}
+
+# Macros are fixed, turned N, FS, FN or S only, on the manufacturing and placement grids,
+# inside the core, out of the keep-out and apart.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [lindex [$block getRows] 0]
+    set site_width [[$site getSite] getWidth]
+    set row_height [[$site getSite] getHeight]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    lassign [keepout_box] kx0 ky0 kx1 ky1
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            lappend faults "$name is turned [$inst getOrient]"
+        }
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {($x - [$core xMin]) % $site_width || ($y - [$core yMin]) % $row_height} {
+            lappend faults "$name is off the placement grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
+            lappend faults "$name enters the keep-out"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMax] > [lindex $other_box 0] && [$box xMin] < [lindex $other_box 2] &&
+                [$box yMax] > [lindex $other_box 1] && [$box yMin] < [lindex $other_box 3]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $faults]} {
+        error "illegal macros: [join $faults {; }]"
+    }
+}
+
+# SUPPLY
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Every supply pin of every instance is on VDD or VSS.
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are not connected, such as [lrange $open 0 4]"
+    }
+}
+
+# Before detailed placement the cells are not on their rails yet, so only the grid's own
+# shapes are checked then.
+proc check_grid {{stage placed}} {
+    check_supply_pins
+    foreach net {VDD VSS} {
+        if {$stage eq "placed"} {
+            check_power_grid -net $net -error_file $::build/reports/grid_$net.rpt
+        } else {
+            check_power_grid -net $net -floorplanning -error_file $::build/reports/grid_$net.rpt
+        }
+    }
+}
+
+# TIMING
+proc set_layer_parasitics {} {
+    source $::env(FLOW_PLATFORM)/setRC.tcl
+}
+
+# SCAN
+# The clock port that reaches a clock pin, through buffers, inverters and clock gates, and the
+# number of inversions on the way.
+proc clock_root {iterm} {
+    set inversions 0
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return [list "" $inversions]
+        }
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $inversions]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return [list "" $inversions]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master in $::clock_gate_masters} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            set iterm [$inst findITerm A]
+            if {$kind eq "inv"} {
+                incr inversions
+            }
+        } else {
+            return [list "" $inversions]
+        }
+    }
+}
+
+# Flops of the scanned clocks, by clock: {clock {inst ...} ...}. Flops on the unscanned
+# clocks are left out; a flop on no known clock, or behind an inverted clock, stops the run.
+proc scan_domains {masters} {
+    set domains {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        lassign [clock_root [$inst findITerm CLK]] clock inversions
+        if {$clock in $::unscanned_clocks} continue
+        if {![dict exists $::scan_chains $clock]} {
+            error "flop [$inst getName] has no scanned clock (reaches '$clock')"
+        }
+        if {$inversions % 2} {
+            error "flop [$inst getName] takes the falling edge of $clock, which a chain would need a lock-up latch for"
+        }
+        dict lappend domains $clock $inst
+    }
+    return $domains
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}

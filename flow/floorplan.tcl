@@ -1,0 +1,230 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design $top
+apply_tool_hook
+read_constraints $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set report [open $build/reports/floorplan.rpt w]
+proc note {text} {
+    puts $text
+    puts $::report $text
+}
+
+# OUTLINE
+# Core = macros with their halos + the keep-out + the cells at the target utilization. The die
+# adds a small margin and has the target aspect ratio. Its width is a multiple of 18 sites, so
+# that the supply columns at a sixth, a half and five sixths of it fall on the grid of the
+# TopMetal1 straps, and the core's height is a whole number of rows.
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [um [$master getWidth]]
+    set height [um [$master getHeight]]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+        incr macro_count
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set keepout_area [expr {$keepout_size * $keepout_size}]
+set core_area [expr {$macro_area + $keepout_area + $cell_area / $core_utilization}]
+
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} {
+        set site_master $found
+    }
+}
+set site_width [um [$site_master getWidth]]
+set row_height [um [$site_master getHeight]]
+set width_step [expr {18 * $site_width}]
+set die_width [expr {ceil((sqrt($core_area * $aspect_ratio) + 2 * $core_margin) / $width_step) * $width_step}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {ceil($die_width / $aspect_ratio / $row_height - 2) * $row_height}]
+set die_height [expr {$core_height + 2 * $row_height}]
+
+note "cell area         [format %.0f $cell_area] um2 (synthesized netlist)"
+note "cells at [format %.0f [expr {$core_utilization * 100}]]%     [format %.0f [expr {$cell_area / $core_utilization}]] um2"
+note "macros with halos [format %.0f $macro_area] um2 ($macro_count macros, [format %.0f $macro_halo] um halo)"
+note "keep-out          [format %.0f $keepout_area] um2"
+note "core area         [format %.0f $core_area] um2 needed, sqrt(area x $aspect_ratio) = [format %.1f [expr {sqrt($core_area * $aspect_ratio)}]] um wide"
+note "core              [format %.2f $core_width] x [format %.2f $core_height] um = [format %.0f [expr {$core_width * $core_height}]] um2"
+note "die               [format %.2f $die_width] x [format %.2f $die_height] um (margins $core_margin and $row_height um), aspect [format %.3f [expr {$die_width / $die_height}]]"
+note "utilization       [format %.1f [expr {100 * $cell_area / ($core_width * $core_height - $macro_area - $keepout_area)}]]% of the core left by macros, halos and keep-out"
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" -site $site \
+    -core_area "$core_margin $row_height [expr {$die_width - $core_margin}] [expr {$die_height - $row_height}]"
+
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# Grid positions measured from the core's lower left corner.
+proc snap_down {value step {origin 0.0}} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+proc snap_up {value step {origin 0.0}} {
+    expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
+}
+
+# Two macros of a pair face one channel with their pin edges. The pitch between their
+# origins is a whole number of rows, so the channel comes out slightly over its nominal width.
+proc pair_pitch {height} {
+    snap_up [expr {$height + $::macro_channel}] $::row_height
+}
+
+proc place {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    note [format "macro %-60s %-6s at %9.3f %9.3f" [$inst getName] $orientation $x $y]
+}
+
+# Orientations of a pair: the lower macro is flipped so that its pins face up into the
+# channel. The pair to the east is the mirror image of the pair to the west.
+set pair_orientations {
+    0 {MX R0}
+    1 {R180 MY}
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [um [$master getWidth]] [um [$master getHeight]]
+}
+
+# ACCUMULATOR
+# Banks 0 and 1 lie side by side along the south edge from the west corner, banks 2 and 3 along
+# the north edge; buffer 0 of each bank is the lower macro of its pair.
+lassign [master_size $accumulator_master] accumulator_width accumulator_height
+set accumulator_pitch [pair_pitch $accumulator_height]
+set accumulator_macros [macro_instances $accumulator_master]
+if {[llength $accumulator_macros] != 8} {
+    error "expected 8 accumulator macros, found [llength $accumulator_macros]"
+}
+set north_upper_y [snap_down [expr {$core_y1 - $accumulator_height}] $row_height $core_y0]
+foreach inst $accumulator_macros {
+    set bank [name_index [$inst getName] g_bank]
+    set upper [string match *u_buffer1* [$inst getName]]
+    set column [expr {$bank % 2}]
+    set x [snap_up [expr {$core_x0 + $column * ($accumulator_width + 2 * $macro_halo)}] $site_width $core_x0]
+    if {$bank < 2} {
+        set y [expr {$core_y0 + $upper * $accumulator_pitch}]
+    } else {
+        set y [expr {$north_upper_y - (1 - $upper) * $accumulator_pitch}]
+    }
+    place $inst $x $y [lindex [dict get $pair_orientations $column] $upper]
+}
+set south_top [expr {$core_y0 + $accumulator_pitch + $accumulator_height}]
+set north_bottom [expr {$north_upper_y - $accumulator_pitch}]
+set accumulator_east [expr {$core_x0 + [snap_up [expr {$accumulator_width + 2 * $macro_halo}] $site_width] + $accumulator_width}]
+note "accumulator rows  [format %.2f [expr {$accumulator_east - $core_x0}]] x [format %.2f [expr {$south_top - $core_y0}]] um each,\
+    channel [format %.2f [expr {$accumulator_pitch - $accumulator_height}]] um"
+
+# PHASORS
+# Phasor q (q = lane at four lanes, 2 x lane + macro at two) belongs to pair q / 2. The two pairs
+# sit side by side around the middle of the die, centred in the band between the accumulator rows.
+lassign [master_size $phasor_master] phasor_width phasor_height
+set phasor_pitch [pair_pitch $phasor_height]
+set phasor_macros [macro_instances $phasor_master]
+if {[llength $phasor_macros] != 4} {
+    error "expected 4 phasor macros, found [llength $phasor_macros]"
+}
+set per_lane [expr {4 / [llength [lsort -unique [lmap inst $phasor_macros { name_index [$inst getName] g_lane }]]]}]
+set group_width [expr {2 * $phasor_width + 2 * $macro_halo}]
+set group_x [snap_down [expr {($core_x0 + $core_x1 - $group_width) / 2}] $site_width $core_x0]
+set band_middle [expr {($south_top + $north_bottom) / 2}]
+set phasor_y [snap_down [expr {$band_middle - ($phasor_pitch + $phasor_height) / 2}] $row_height $core_y0]
+foreach inst $phasor_macros {
+    set index [expr {[name_index [$inst getName] g_lane] * $per_lane + [name_index [$inst getName] g_phasor]}]
+    set pair [expr {$index / 2}]
+    set upper [expr {$index % 2}]
+    set x [snap_up [expr {$group_x + $pair * ($phasor_width + 2 * $macro_halo)}] $site_width $core_x0]
+    set y [expr {$phasor_y + $upper * $phasor_pitch}]
+    place $inst $x $y [lindex [dict get $pair_orientations $pair] $upper]
+}
+
+# LOOP TABLE
+# On the east edge right under the keep-out, pins down towards the loop logic.
+lassign [master_size $loop_master] loop_width loop_height
+set loop_macros [macro_instances $loop_master]
+if {[llength $loop_macros] != 1} {
+    error "expected 1 loop macro, found [llength $loop_macros]"
+}
+set loop_x [snap_down [expr {$core_x1 - $loop_width}] $site_width $core_x0]
+set loop_y [snap_down [expr {$die_height - $keepout_size - $macro_halo - $loop_height}] $row_height $core_y0]
+place [lindex $loop_macros 0] $loop_x $loop_y R0
+
+# KEEP-OUT
+# The chip's monitor goes into the north-east corner: no cells, macros, supply or signal wires.
+set keepout [keepout_box]
+create_blockage -region [lmap value $keepout { um $value }]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer {*}$keepout
+    }
+}
+note "keep-out          [lmap value $keepout { um $value }]"
+
+# ROWS
+# No rows under the macros and their halos, nor in the keep-out. A row piece shorter than the
+# pitch of the TopMetal1 straps could miss both rails' straps, so such pieces go too.
+set top_strap_pitch [expr {$die_width / 3.0 / $top_straps_per_third}]
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo \
+    -row_min_width [expr {$top_strap_pitch + 2 * $top_strap_width + $top_strap_spacing}]
+lassign $keepout keepout_x0 keepout_y0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} continue
+    set origin [$row getOrigin]
+    set sites [expr {($keepout_x0 - [lindex $origin 0]) / [$site_master getWidth]}]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site_master {*}$origin $orientation HORIZONTAL $sites [$site_master getWidth]
+    }
+}
+
+# PINS
+# West: the stream and its clock and reset, in the middle band between the accumulator rows.
+# East: the corrections, below the loop macro. South: host, TAP and test pins, east of the
+# south accumulator row.
+proc port_names {patterns} {
+    lsort -unique [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+set west_range [format %.2f-%.2f [expr {$south_top + $macro_halo}] [expr {$north_bottom - $macro_halo}]]
+set east_range [format %.2f-%.2f [expr {$core_y0 + $pin_edge_margin}] [expr {$loop_y - $macro_halo}]]
+set south_range [format %.2f-%.2f [expr {$accumulator_east + $macro_halo}] [expr {$core_x1 - $pin_edge_margin}]]
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_range
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_range
+set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_range
+place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
+note "pins              west y $west_range, east y $east_range, south x $south_range"
+
+# CHECKS
+check_macros
+check_constrained $build/reports/floorplan_check_setup.rpt
+
+close $report
+save_stage 1_floorplan
+write_def $build/1_floorplan.def
