@@ -367,9 +367,16 @@ instruction:
   ``bsr_update`` in Update-DR. The pad ring acts on the rising edge of ``tck``
   for capture and shift, and updates on the falling edge while ``bsr_update`` is
   high.
-* ``bsr_mode`` is high while EXTEST is the current instruction.
+* ``bsr_mode`` is high while EXTEST is the current instruction. It follows the
+  instruction at the rising edge after Update-IR, half a period after the
+  instruction changes.
 * The pad ring's serial input is the chip's TDI, and its output returns on
-  ``bsr_tdo``, which ``tdo`` follows in Shift-DR.
+  ``bsr_tdo``. The block takes ``bsr_tdo`` into one more cell on the rising
+  edge of ``tck`` in Shift-DR, and ``tdo`` follows that cell. Seen from TDI to
+  TDO the boundary register is therefore one cell longer than the pad ring's
+  chain, and the extra cell, last before TDO, captures 0. The chip's BSDL counts
+  it. The reason is the budget of ``bsr_tdo``, which ends at the falling edge
+  where ``tdo`` is launched.
 
 ``tdo`` and ``tdo_oe`` change on the falling edge of ``tck``. ``tdo_oe`` is high
 in Shift-DR and Shift-IR.

@@ -81,6 +81,19 @@ module ft_tap (
             state <= state_next;
     end
 
+    // FALLING-EDGE RESET
+    // The flops on the falling edge leave reset at the first rising edge after
+    // trst_n rises, so the release never races the falling edge that the pin's
+    // budget ends on.
+    logic falling_reset_n;
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n)
+            falling_reset_n <= 1'b0;
+        else
+            falling_reset_n <= 1'b1;
+    end
+
     // INSTRUCTION REGISTER
     logic [3:0] instruction_shift;
     logic [3:0] instruction;
@@ -95,18 +108,23 @@ module ft_tap (
     end
 
     // The instruction changes on the falling edge in Update-IR and Test-Logic-Reset,
-    // as the standard asks, and bsr_mode follows it at the same edge.
-    always_ff @(negedge tck or negedge trst_n) begin
-        if (!trst_n) begin
+    // as the standard asks.
+    always_ff @(negedge tck or negedge falling_reset_n) begin
+        if (!falling_reset_n)
             instruction <= INSTRUCTION_IDCODE;
-            bsr_mode    <= 1'b0;
-        end else if (state == TEST_LOGIC_RESET) begin
+        else if (state == TEST_LOGIC_RESET)
             instruction <= INSTRUCTION_IDCODE;
-            bsr_mode    <= 1'b0;
-        end else if (state == UPDATE_IR) begin
+        else if (state == UPDATE_IR)
             instruction <= instruction_shift;
-            bsr_mode    <= (instruction_shift == INSTRUCTION_EXTEST);
-        end
+    end
+
+    // bsr_mode follows the instruction at the next rising edge, since its budget at
+    // the pin counts from the rising edge.
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n)
+            bsr_mode <= 1'b0;
+        else
+            bsr_mode <= (instruction == INSTRUCTION_EXTEST);
     end
 
     // DATA REGISTER SELECT
@@ -238,6 +256,21 @@ module ft_tap (
         end
     end
 
+    // BOUNDARY RETURN CELL
+    // bsr_tdo arrives at the falling edge by its budget, so it is taken on the
+    // rising edge first. The boundary register then reads one cell longer at TDO
+    // than the pad ring's chain, and that cell captures 0.
+    logic boundary_return;
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n)
+            boundary_return <= 1'b0;
+        else if (state == CAPTURE_DR)
+            boundary_return <= 1'b0;
+        else if (state == SHIFT_DR)
+            boundary_return <= bsr_tdo;
+    end
+
     // TDO
     // Launched on the falling edge, so the chip has half a TCK period to the pin.
     logic serial_out;
@@ -246,13 +279,13 @@ module ft_tap (
         if (state == SHIFT_IR)
             serial_out = instruction_shift[0];
         else if (select_boundary)
-            serial_out = bsr_tdo;
+            serial_out = boundary_return;
         else
             serial_out = data_shift[0];
     end
 
-    always_ff @(negedge tck or negedge trst_n) begin
-        if (!trst_n) begin
+    always_ff @(negedge tck or negedge falling_reset_n) begin
+        if (!falling_reset_n) begin
             tdo    <= 1'b0;
             tdo_oe <= 1'b0;
         end else begin
