@@ -39,6 +39,10 @@ CELL_LEF    := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 MACRO_LEFS  := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
 CELL_LIB    := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+FAST_CELL_LIB   := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
+TYP_CELL_LIB    := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+TYP_MACRO_LIBS  := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_typ_1p20V_25C.lib,sg13g2_sram))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
@@ -53,6 +57,8 @@ export FLOW_CELL_LEF := $(CELL_LEF)
 export FLOW_MACRO_LEFS := $(MACRO_LEFS)
 export FLOW_CELL_LIB := $(CELL_LIB)
 export FLOW_MACRO_LIBS := $(MACRO_LIBS)
+export FLOW_FAST_CELL_LIB := $(FAST_CELL_LIB)
+export FLOW_FAST_MACRO_LIBS := $(FAST_MACRO_LIBS)
 
 .PHONY: FORCE
 FORCE:
@@ -110,6 +116,25 @@ $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place
 	$(call run_stage,place,$(call pnr_run,flow/place.tcl))
 	@head -n 3 $(FLOW_BUILD)/reports/place_timing.rpt
 
+$(eval $(call stamp,spares,$(FLOW_BUILD)/6_place.odb flow/spares.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(FLOW_BUILD)/7_spares.odb: $(STAMPS)/spares
+	$(call run_stage,spares,$(call pnr_run,flow/spares.tcl))
+	@cat $(FLOW_BUILD)/reports/spares.rpt
+
+$(eval $(call stamp,cts,$(FLOW_BUILD)/7_spares.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK) $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)))
+$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts
+	$(call run_stage,cts,$(call pnr_run,flow/cts.tcl))
+	@tail -n 1 $(FLOW_BUILD)/reports/cts.rpt
+
+$(eval $(call stamp,route,$(FLOW_BUILD)/8_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(FLOW_BUILD)/10_route.odb: $(STAMPS)/route
+	$(call run_stage,route,$(call pnr_run,flow/route.tcl))
+
+$(eval $(call stamp,eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco
+	$(call run_stage,eco,$(call pnr_run,flow/eco.tcl))
+	@head -n 4 $(FLOW_BUILD)/reports/eco_after.rpt
+
 # Placed timing in each mode, from the mode's own constraints.
 MODES := func mbist shift
 define timing_mode
@@ -146,7 +171,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 .PHONY: early
 early: $(FLOW_BUILD)/6_place.odb
-	$(call early_run,$(SIGNOFF_CONFIG),$(FLOW_BUILD)/6_place.def,build/signoff-early)
+	$(call early_run,$(SIGNOFF_CONFIG),$(FLOW_BUILD)/6_place.def,build/signoff/early)
 
 # The placed netlist against the RTL: scan_en held at 0, and the scan outputs, which only the
 # layout drives, taken off both sides.
@@ -170,3 +195,31 @@ equivalence: $(EQUIV_DIR)/passed
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# VERIFICATION
+
+.PHONY: model-check bench mutants
+model-check:
+	python3 -m model.selftest tests/cases/*/
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# CI
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS := model-check mutants place equivalence early check-floorplan
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "== ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run of the flow. Timing is at the slow corner (1.08 V, 125 C) with 5% derate and
+the specified uncertainty, in the ``func`` mode. Placed figures use ideal clocks, so hold before
+the clock tree is not a sign-off figure. Area is the synthesized standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells (logic / total)
+     - cell area (um2)
+     - record
+   * - 1
+     - cadb290
+     - 4
+     - synthesis
+     - (estimate -0.20)
+     -
+     -
+     -
+     -
+     - 52,520 / 54,806
+     - 866,704
+     - ``001_first_synthesis.rst``
+   * - 2
+     - cadb290
+     - 2
+     - synthesis
+     - (estimate -0.32)
+     -
+     -
+     -
+     -
+     - 40,225 / 42,038
+     - 699,429
+     - ``001_first_synthesis.rst``
+   * - 3
+     - cadb290
+     - 4
+     - detailed placement
+     - -0.599 (tck)
+     - -5.066
+     - -0.547
+     - not routed
+     - not routed
+     - 52,520 / 54,806
+     - 866,704
+     - ``002_tap_falling_edge.rst``
+   * - 4
+     - cadb290
+     - 2
+     - detailed placement
+     - -0.606 (tck)
+     - -5.113
+     - -0.662
+     - not routed
+     - not routed
+     - 40,225 / 42,038
+     - 699,429
+     - ``002_tap_falling_edge.rst``
+   * - 5
+     - 2cf730f
+     - 2
+     - detailed placement
+     - +0.925
+     - 0
+     - -0.545
+     - not routed
+     - not routed
+     - 40,225 / 42,038
+     - 699,429
+     - ``002_tap_falling_edge.rst``
