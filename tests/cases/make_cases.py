@@ -221,10 +221,11 @@ def realistic(name, seed, order, dumps, frames, gap, weak, start, rate, weights=
 
 
 def workload_baseline():
-    case, truth = realistic("workload_baseline", 1, 0, 8, 4, 0, weak=11,
+    case, truth = realistic("workload_baseline", 1, 0, 16, 3, 0, weak=11,
                             start=[0, 450, -700, 1200, 1900, -300],
                             rate=[40, -25, 60, -10, -50, 30], bright=3, from_rest=True)
-    return case, truth, ("Baseline-major order, 8 dumps a frame, four frames back to back. "
+    return case, truth, ("Baseline-major order, 16 dumps a frame, three frames back to back, "
+                         "the shortest frame at two lanes. "
                          "Baseline 11 is weak and has no fringe, baseline 3 is bright enough "
                          "to clip some inputs and sets a block exponent of 3.")
 
@@ -232,10 +233,10 @@ def workload_baseline():
 def workload_channel():
     weights = [1.0] * 15
     weights[7] = 0.05
-    case, truth = realistic("workload_channel", 2, 1, 8, 4, 0, weak=7,
+    case, truth = realistic("workload_channel", 2, 1, 16, 3, 0, weak=7,
                             start=[-900, 300, 1100, -200, 600, 1500],
                             rate=[-30, 45, -20, 35, 10, -55], weights=weights)
-    return case, truth, ("Channel-major order, 8 dumps a frame, four frames back to back. "
+    return case, truth, ("Channel-major order, 16 dumps a frame, three frames back to back. "
                          "Baseline 7 is weak and weighted down in the projection, and the "
                          "loop starts from a nonzero state.")
 
