@@ -75,7 +75,7 @@
       "+test=overrun",
       "+test=stream_errors",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=access",
       "+test=mbist",
       "+test=tap"

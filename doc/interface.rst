@@ -252,7 +252,7 @@ Registers
      - ``EXPONENT``
      - RO
      - 0
-     - [2:0] block exponent of the last swept frame
+     - [2:0] block exponent latched by the most recent sweep start
    * - 0x0038
      - ``BIST_CTRL``
      - WO
