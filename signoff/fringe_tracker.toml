@@ -45,3 +45,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the layout flow after placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through its domain's two-stage ft_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_cdc.fabric_request", "u_host_cdc.core_alive", "u_host_cdc.core_ready", "u_host_cdc.core_hold", "u_host_cdc.core_done", "u_host.irq"]
+reason = "levels of the four-phase AHB request handshake and the interrupt level, each through a two-flop ft_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.tap_start_req", "u_mbist.tap_start_ack"]
+reason = "levels of the four-phase BIST start handshake between the TAP and the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.fail", "u_mbist.pass", "u_mbist.done", "u_mbist.bist_busy", "u_mbist.tap_refused"]
+reason = "BIST result bits, each through a two-flop ft_sync; they change together at one core edge, seldom, and the TAP takes a word only when two successive samples agree"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_cdc.fabric_addr", "u_host_cdc.fabric_write", "u_host_cdc.fabric_wdata"]
+reason = "request words held while the request is high; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_cdc.core_response_error", "u_host_cdc.core_response_rdata"]
+reason = "response words held while core_done is high; the fabric takes them on the synchronized core_done"
