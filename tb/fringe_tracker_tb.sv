@@ -1068,7 +1068,9 @@ module fringe_tracker_tb;
     logic [3:0] tap_instr;
     bit         tap_fresh_reset;
     realtime    tck_fall_time;
+    realtime    tck_rise_time;
     int         tap_shifts;           // boundary bits shifted since Capture-DR
+    logic       tap_return_cell;      // block's cell between bsr_tdo and tdo
 
     initial begin
         tap_state = TAP_RESET;
@@ -1076,7 +1078,9 @@ module fringe_tracker_tb;
         tap_instr = IR_IDCODE;
         tap_fresh_reset = 1'b0;
         tck_fall_time = -1.0;
+        tck_rise_time = -1.0;
         tap_shifts = 0;
+        tap_return_cell = 1'bx;
     end
 
     function automatic int tap_next(input int state, input logic tms_value);
@@ -1119,16 +1123,22 @@ module fringe_tracker_tb;
                     fail($sformatf("bsr_shift is %b in TAP state %0d, instruction %b", bsr_shift, tap_state, tap_instr));
                 if (bsr_update !== (boundary_selected(tap_instr) && tap_state == TAP_UPDATE_DR))
                     fail($sformatf("bsr_update is %b in TAP state %0d, instruction %b", bsr_update, tap_state, tap_instr));
-                if (tap_state != TAP_UPDATE_IR && !tap_fresh_reset && bsr_mode !== (tap_instr == IR_EXTEST))
-                    fail($sformatf("bsr_mode is %b with instruction %b", bsr_mode, tap_instr));
-                if (tap_state == TAP_SHIFT_DR && boundary_selected(tap_instr) && tdo !== bsr_tdo)
-                    fail($sformatf("tdo is %b in Shift-DR, bsr_tdo %b (boundary shifts so far %0d)", tdo, bsr_tdo, tap_shifts));
+                if (!tap_fresh_reset && bsr_mode !== (tap_instr == IR_EXTEST))
+                    fail($sformatf("bsr_mode is %b with instruction %b in TAP state %0d", bsr_mode, tap_instr, tap_state));
+                if (tap_state == TAP_SHIFT_DR && boundary_selected(tap_instr) && tdo !== tap_return_cell)
+                    fail($sformatf("tdo is %b in Shift-DR, return cell %b (boundary shifts so far %0d)", tdo, tap_return_cell, tap_shifts));
                 if ((tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR) && $isunknown(tdo))
                     fail("tdo is unknown while shifting");
             end
             case (tap_state)
-                TAP_CAPTURE_DR: tap_shifts = 0;
-                TAP_SHIFT_DR:   tap_shifts++;
+                TAP_CAPTURE_DR: begin
+                    tap_shifts = 0;
+                    tap_return_cell = 1'b0;
+                end
+                TAP_SHIFT_DR: begin
+                    tap_shifts++;
+                    tap_return_cell = bsr_tdo;
+                end
                 TAP_CAPTURE_IR: tap_ir_shift = 4'b0001;
                 TAP_SHIFT_IR:   tap_ir_shift = {tdi, tap_ir_shift[3:1]};
                 TAP_UPDATE_IR:  tap_instr = tap_ir_shift;
@@ -1142,11 +1152,19 @@ module fringe_tracker_tb;
     end
 
     always @(negedge tck) tck_fall_time = $realtime;
+    always @(posedge tck) tck_rise_time = $realtime;
 
     always @(tdo or tdo_oe) begin
         if (tap_live && trst_n === 1'b1) begin
             tdo_on_falling_edge: assert ($realtime == tck_fall_time && tck === 1'b0)
             else $error("BENCH FAIL tdo or tdo_oe changed away from a falling edge of tck");
+        end
+    end
+
+    always @(bsr_mode) begin
+        if (tap_live && trst_n === 1'b1) begin
+            bsr_mode_on_rising_edge: assert ($realtime == tck_rise_time && tck === 1'b1)
+            else $error("BENCH FAIL bsr_mode changed away from a rising edge of tck");
         end
     end
 

@@ -958,7 +958,7 @@ endtask
 // TAP
 function automatic int register_length(input logic [3:0] code);
     case (code)
-        IR_EXTEST, IR_SAMPLE: return BOUNDARY_LENGTH;
+        IR_EXTEST, IR_SAMPLE: return BOUNDARY_LENGTH + 1;
         IR_IDCODE:            return 32;
         IR_MBIST_START:       return 1;
         IR_MBIST_RESULT:      return 20;
@@ -989,7 +989,7 @@ task automatic check_data_register(input logic [3:0] code);
     tap_instruction(code);
     tap_shift_dr(pattern, total, captured);
     case (code)
-        IR_EXTEST, IR_SAMPLE: expected = 128'(pad_pins);
+        IR_EXTEST, IR_SAMPLE: expected = 128'({pad_pins, 1'b0});
         IR_IDCODE:            expected = 128'(IDCODE_VALUE);
         IR_MBIST_RESULT:      expected = 128'(bist[19:0]);
         default:              expected = '0;
@@ -1015,6 +1015,23 @@ task automatic check_data_register(input logic [3:0] code);
     end
     if (tready_low_runs != runs)
         fail($sformatf("instruction %b started a BIST", code));
+endtask
+
+// A single one shifted in behind zeros reaches TDO after as many shifts as the
+// register has cells. The return cell in the block adds one to the pad ring.
+task automatic check_boundary_length(input logic [3:0] code);
+    logic [127:0] captured;
+    int           cells;
+    int           total;
+    cells = BOUNDARY_LENGTH + 1;
+    total = cells + 16;
+    pad_pins = '0;
+    tap_instruction(code);
+    tap_shift_dr(128'b1, total, captured);
+    for (int i = 0; i < total; i++)
+        if (captured[i] !== 1'(i == cells))
+            fail($sformatf("instruction %b: bit %0d out is %b, the one shifted in first should leave after %0d shifts",
+                           code, i, captured[i], cells));
 endtask
 
 task automatic test_tap();
@@ -1047,6 +1064,10 @@ task automatic test_tap();
     // every code
     for (int code = 0; code < 16; code++)
         check_data_register(4'(code));
+
+    // boundary register length from TDI to TDO
+    check_boundary_length(IR_SAMPLE);
+    check_boundary_length(IR_EXTEST);
 
     // EXTEST holds bsr_mode high in Run-Test/Idle
     tap_instruction(IR_EXTEST);
