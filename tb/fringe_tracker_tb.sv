@@ -1936,7 +1936,7 @@ module fringe_tracker_tb;
 
     // BRING-UP
     task automatic release_resets();
-        // resets have been low since time zero
+        // resets have been low since power-up
         wait_fabric(12);
         @(negedge clk_fabric);
         rst_core_n = 1'b1;
@@ -2012,9 +2012,9 @@ module fringe_tracker_tb;
         failed = 1'b0;
         test_started = 1'b0;
         service_op = 0;
-        rst_core_n = 1'b0;
-        rst_fabric_n = 1'b0;
-        trst_n = 1'b0;
+        rst_core_n = 1'b1;
+        rst_fabric_n = 1'b1;
+        trst_n = 1'b1;
         test_mode = 1'b0;
         scan_en = 1'b0;
         scan_in = '0;
@@ -2045,6 +2045,14 @@ module fringe_tracker_tb;
             "workload", "fringe", "overrun", "stream_errors", "backpressure", "resets", "access", "mbist", "tap": ;
             default: fail($sformatf("no test named %s", test_name));
         endcase
+
+        // The resets start high and fall before the first clock edge. From a
+        // random start state a reset set low at time zero may already be low,
+        // and the simulator would then never reset the asynchronous flops.
+        #0.5;
+        rst_core_n = 1'b0;
+        rst_fabric_n = 1'b0;
+        trst_n = 1'b0;
         test_started = 1'b1;
     end
 
