@@ -38,6 +38,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "IDLE and BUSY are told from NONSEQ and SEQ by ahb_htrans[1] alone, and NONSEQ and SEQ are answered alike"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "a correction beat is {5'b0, telescope[2:0], correction[23:0]}; the top five bits are zero by the interface"
+
 # SCAN
 
 [[inserted]]
