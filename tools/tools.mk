@@ -6,6 +6,7 @@ PNR      := laypnr
 OPENROAD := openroad
 EQCHECK  := eqcheck
 SIGNOFF  := signoff
+SIM      := poppy
 
 SYNTH_SCRIPT := tools/synth.tcl
 PNR_HOOK     := tools/pnr_hook.tcl
@@ -35,3 +36,8 @@ equiv_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 
 # $(call early_run,CONFIG,DEF,OUT)
 early_run = $(SIGNOFF) run $(1) --early $(2) --out $(3)
+
+# $(call sim_run,TOP,SOURCES,PLUSARGS): a four-state run from X, with the cells' specify blocks
+# left out and the SRAM models' functional view.
+sim_run = $(SIM) sim --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) --seed $(GATE_SEED) \
+	-nospecify +define+FUNCTIONAL --top $(1) $(2) $(3)
