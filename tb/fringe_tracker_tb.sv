@@ -78,6 +78,7 @@ module fringe_tracker_tb;
     localparam int RX_MAX         = 256;
     localparam int XFER_MAX       = 4096;
     localparam int WORD_BUFFER    = 8192;
+    localparam int BIST_CYCLES    = 11275;
 
     localparam int RESP_OKAY      = 0;
     localparam int RESP_ERROR     = 1;
@@ -650,11 +651,13 @@ module fringe_tracker_tb;
     // Counts the runs of s_axis_tready low outside reset, one per BIST.
     int     tready_low_runs;
     longint tready_low_cycles;
+    longint tready_run_cycles;      // length of the latest low run
     logic   tready_before;
 
     initial begin
         tready_low_runs = 0;
         tready_low_cycles = 0;
+        tready_run_cycles = 0;
         tready_before = 1'b1;
     end
 
@@ -662,8 +665,11 @@ module fringe_tracker_tb;
         if (core_checked) begin
             if (s_axis_tready === 1'b0) begin
                 tready_low_cycles++;
-                if (tready_before === 1'b1)
+                if (tready_before === 1'b1) begin
                     tready_low_runs++;
+                    tready_run_cycles = 0;
+                end
+                tready_run_cycles++;
             end
             tready_before <= s_axis_tready;
         end else begin

@@ -237,12 +237,29 @@ endtask
 // BACKPRESSURE
 // m_axis_tready stays low while every frame of the case commits. Packet 0
 // holds the port, three of its beats leave once the second packet waits, and
-// each later packet replaces the waiting one.
+// each later packet replaces the waiting one. RUN then falls, and the rest
+// leaves one beat at a time while IDLE must stay clear. The case's
+// corrections are all negative, so their upper bits are set in every beat.
+
+// Lets beats leave one at a time, each held for a few cycles first.
+task automatic release_beats(input int count);
+    int target;
+    target = rx_beats + count;
+    while (rx_beats < target) begin
+        wait_core(1 + int'($urandom_range(0, 3)));
+        out_ready_credit = 1;
+        out_ready_mode = READY_CREDIT;
+        while (out_ready_credit > 0)
+            @(negedge clk_core);
+    end
+    out_ready_mode = READY_LOW;
+endtask
+
 task automatic test_backpressure();
     int base;
     int last;
     bring_up();
-    prepare_case("workload_baseline", 4, 1'b0);
+    prepare_case("offset_start", 4, 1'b0);
     last = expected_frames[expected_file] - 1;
     if (last < 2)
         fail("the backpressure test needs three accepted frames");
@@ -282,16 +299,28 @@ task automatic test_backpressure();
     if (rx_beats != 3)
         fail("beats left while m_axis_tready was low");
 
-    out_ready_mode = READY_HIGH;
-    wait_packets(packet_next + 2, 100);
+    // IDLE with both packets queued
+    write_ok(ADDR_CTRL, CTRL_TABLES_VALID);
+    tracking = 1'b0;
+    wait_core(300);
+    expect_status_bit(STATUS_IDLE, 1'b0, "with two packets queued");
+    read_error(ADDR_LOOP + 16'h3C0, "loop read with two packets queued");
+
+    // rest of packet 0, then the waiting packet
+    release_beats(3);
+    wait_core(4);
+    if (m_axis_tvalid !== 1'b1)
+        fail("the waiting packet did not move to the port");
+    expect_status_bit(STATUS_IDLE, 1'b0, "with a packet on the port");
+    read_error(ADDR_LOOP + 16'h3C0, "loop read with a packet on the port");
+    release_beats(6);
     compare_packet(packet_next, 0);
     compare_packet(packet_next + 1, last);
     wait_core(500);
     if (rx_beats != 12)
         fail($sformatf("%0d beats after the release, expected 12", rx_beats));
 
-    write_ok(ADDR_CTRL, CTRL_TABLES_VALID);
-    tracking = 1'b0;
+    out_ready_mode = READY_HIGH;
     wait_idle(2000);
     read_loop_table();
     base = expected_base(expected_frames[expected_file]) + 1;
@@ -302,7 +331,8 @@ endtask
 
 // RESETS
 // All three resets at their minimum lengths from the start state, then each
-// reset alone in mid-traffic, then resets swept over an AHB transfer.
+// reset alone in mid-traffic, then resets swept over an AHB transfer and a
+// core reset swept over two pipelined reads.
 task automatic resets_at_minimum();
     logic [31:0] data;
     int          resp;
@@ -543,6 +573,45 @@ task automatic reset_over_transfer(input bit fabric, input int step);
     write_ok(ADDR_IRQ_ENABLE, 32'h0);
 endtask
 
+// A core reset swept over two pipelined reads, a quarter of a core cycle
+// apart. The second read waits for the core while the first is answered, so
+// the reset also meets a transfer that has not yet been passed to the core.
+int pair_outcomes [0:3][0:3];     // response of the first and of the second read
+
+task automatic reset_over_pair(input int step);
+    logic [31:0] expected [0:1];
+    realtime     offset;
+    offset = 0.5 + step * core_period / 4.0;
+    expected[0] = ID_VALUE;
+    expected[1] = {16'h0, 8'(trials_per_lane), 8'(lanes)};
+    ahb_acquire();
+    ahb_set(0, 1'b0, ADDR_ID, '0);
+    ahb_set(1, 1'b0, ADDR_CAPS, '0);
+    fork
+        ahb_run(2);
+        begin
+            @(negedge clk_fabric);
+            while (!(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1))
+                @(negedge clk_fabric);
+            #(offset);
+            rst_core_n = 1'b0;
+            wait_fabric(5);
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+        end
+    join
+    for (int i = 0; i < 2; i++) begin
+        if (xfer_resp[i] != RESP_OKAY && xfer_resp[i] != RESP_ERROR)
+            fail($sformatf("read %0d of a pair cut by a core reset ended %s", i, resp_name(xfer_resp[i])));
+        if (xfer_resp[i] == RESP_OKAY && xfer_rdata[i] !== expected[i])
+            fail($sformatf("read of %h in a pair cut by a core reset returned %h", xfer_addr[i], xfer_rdata[i]));
+    end
+    pair_outcomes[xfer_resp[0]][xfer_resp[1]]++;
+    ahb_release();
+    wait_fabric(4);
+    await_core_access(fabric_cycle);
+endtask
+
 task automatic test_resets();
     int last;
     resets_at_minimum();
@@ -581,6 +650,17 @@ task automatic test_resets();
                    sweep_outcomes[1][RESP_ABANDONED]));
     if (sweep_outcomes[0][RESP_OKAY] == 0 || sweep_outcomes[0][RESP_ERROR] == 0 || sweep_outcomes[1][RESP_ABANDONED] == 0)
         fail("the reset sweep did not cover the whole transfer");
+
+    foreach (pair_outcomes[first, second])
+        pair_outcomes[first][second] = 0;
+    for (int step = 0; step < 100; step++)
+        reset_over_pair(step);
+    note($sformatf("core reset over two reads: both ERROR %0d, second ERROR %0d, both OKAY %0d",
+                   pair_outcomes[RESP_ERROR][RESP_ERROR], pair_outcomes[RESP_OKAY][RESP_ERROR],
+                   pair_outcomes[RESP_OKAY][RESP_OKAY]));
+    if (pair_outcomes[RESP_ERROR][RESP_ERROR] == 0 || pair_outcomes[RESP_OKAY][RESP_ERROR] == 0
+        || pair_outcomes[RESP_OKAY][RESP_OKAY] == 0)
+        fail("the reset sweep over two reads did not cover both of them");
     check_reset_values();
 endtask
 
@@ -643,7 +723,20 @@ task automatic register_map_checks();
     write_ok(ADDR_DUMPS_PER_FRAME, 32'd8);
     write_ok(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
     expect_reg(ADDR_IRQ_ENABLE, 32'h1F00, 32'h1F00, "IRQ_ENABLE");
+
+    // IRQ_ENABLE against writes elsewhere
+    write_ok(ADDR_ORDER, 32'h0);
+    write_ok(ADDR_TRIAL_STEP, 32'h0);
+    write_ok(ADDR_STATUS, 32'h0);
+    write_ok(ADDR_CTRL, 32'h0);
+    write_ok(ADDR_BIST_CTRL, 32'h0);
+    write_ok(ADDR_FRAME_COUNT, 32'h0);
+    expect_reg(ADDR_IRQ_ENABLE, 32'h1F00, 32'h1F00, "IRQ_ENABLE after writes to other registers");
     write_ok(ADDR_IRQ_ENABLE, 32'h0);
+    write_ok(ADDR_FRINGE_THRESHOLD, 32'hFFFF_FFFF);
+    write_ok(ADDR_STATUS, 32'h0000_1F00);
+    expect_reg(ADDR_IRQ_ENABLE, 32'h0, 32'h1F00, "IRQ_ENABLE after writes of ones to other registers");
+    write_ok(ADDR_FRINGE_THRESHOLD, 32'h0);
     if (ahb_irq !== 1'b0)
         fail("ahb_irq high with no sticky bit set");
 
@@ -938,6 +1031,9 @@ task automatic test_mbist();
         fail($sformatf("STATUS %h after the BIST", status));
     if (tready_low_runs != runs + 1)
         fail($sformatf("s_axis_tready went low %0d times, expected once", tready_low_runs - runs));
+    // Whether the start cycle counts in the run's 11,275 cycles is left open, so one more is taken.
+    if (tready_run_cycles != BIST_CYCLES && tready_run_cycles != BIST_CYCLES + 1)
+        fail($sformatf("s_axis_tready was low for %0d core cycles, a BIST run takes %0d", tready_run_cycles, BIST_CYCLES));
     expect_reg(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the BIST");
     write_error(ADDR_CTRL, CTRL_RUN, "RUN before the tables are reloaded");
     check_irq(STATUS_BIST_DONE, "BIST_DONE");

@@ -373,6 +373,20 @@ def fringe_edge():
         "and the unused loop words hold random data that the block must ignore.")
 
 
+def offset_start():
+    case, truth = realistic("offset_start", 7, 0, 4, 3, 15360 - 4 * WORDS_PER_DUMP, weak=0,
+                            start=[300, -500, 900, -1100, 200, 600],
+                            rate=[15, -20, 35, -5, 25, -45])
+    start = [210000, 235000, 190000, 250000, 220000, 205000]
+    for t in range(TELESCOPES):
+        case.loop[0x70 + t] = fixed(start[t], 8) & 0xFFFFFFFF
+    return case, truth, ("Baseline-major order, four dumps a frame, frames 15,360 cycles apart. "
+                         "The loop starts about 200,000 OPD units away from the scene on every "
+                         "telescope, so every correction is negative. Baseline 0 is weak and "
+                         "enters as the prediction of telescopes 0 and 1, which move with their "
+                         "rates from frame to frame.")
+
+
 def find_tie(table):
     values = [-32768, -32767, 32767, -16384, 16384, -24576, 24576, 0]
     for k in range(CHANNELS):
@@ -426,6 +440,7 @@ CASES = {
     "overrun": overrun,
     "short": short,
     "order_error": order_error,
+    "offset_start": offset_start,
 }
 
 
