@@ -80,3 +80,15 @@ the clock tree is not a sign-off figure. Area is the synthesized standard-cell a
      - 40,225 / 42,038
      - 699,429
      - ``002_tap_falling_edge.rst``
+   * - 6
+     - 2cf730f
+     - 2
+     - routed, ECO, first whole sign-off
+     - -0.885 (sign-off)
+     - -14.16 (sign-off)
+     - +0.073
+     - 2,590 tracks over adjusted capacity at global route
+     - 0 router, density only in KLayout
+     - 40,225 / 42,038
+     - 699,429
+     - ``003_first_signoff.rst``
