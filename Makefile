@@ -15,6 +15,20 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed DEF"
 	@echo "make early            sign-off's early checks on the placed DEF"
 	@echo "make equivalence      the placed netlist against the RTL"
+	@echo "make cts              spares, clock trees and repair at both corners"
+	@echo "make route            decaps, global and detailed route, antennas, fill cells"
+	@echo "make eco              repair on the routed design: final.odb, .def, .v"
+	@echo "make gds              final.gds: streamed DEF, cell layouts and metal fill"
+	@echo "make views            LEF, Liberty by corner, SPEF, SDC by mode, netlist, GDS"
+	@echo "make check-layout     the final DEF against the layout targets"
+	@echo "make check-tdo        tdo and tdo_oe valid time after the falling edge of tck"
+	@echo "make scan-flush       shift through every scan chain of the final netlist"
+	@echo "make xcheck           control outputs known after reset, RTL and final netlist"
+	@echo "make gate-mbist       memory BIST on the final netlist, started from the TAP"
+	@echo "make model-check      the reference model's self-test on every case"
+	@echo "make bench            the testbench's runs through the sign-off command"
+	@echo "make function         the bench with its coverage and mutants"
+	@echo "make ci               every check that CI runs, counted"
 	@echo "Variables: LANES (2 or 4), THREADS, RTL_FILES"
 
 # FLOW
@@ -59,6 +73,8 @@ export FLOW_CELL_LIB := $(CELL_LIB)
 export FLOW_MACRO_LIBS := $(MACRO_LIBS)
 export FLOW_FAST_CELL_LIB := $(FAST_CELL_LIB)
 export FLOW_FAST_MACRO_LIBS := $(FAST_MACRO_LIBS)
+export FLOW_TYP_CELL_LIB := $(TYP_CELL_LIB)
+export FLOW_TYP_MACRO_LIBS := $(TYP_MACRO_LIBS)
 
 .PHONY: FORCE
 FORCE:
@@ -135,6 +151,48 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/eco
 	$(call run_stage,eco,$(call pnr_run,flow/eco.tcl))
 	@head -n 4 $(FLOW_BUILD)/reports/eco_after.rpt
 
+# GDS: the final DEF streamed with the cells' layouts, then metal fill laid into its top cell.
+KLAYOUT     := klayout
+CELL_GDS    := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+MACRO_GDS   := $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
+GDS_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KEEPOUT     := $(shell sed -n 's/^set keepout_size \([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+$(eval $(call stamp,gds,$(FLOW_BUILD)/final.odb flow/gds.py flow/fill.drc $(CELL_GDS) $(MACRO_GDS)))
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds
+	$(call run_stage,gds_stream,$(KLAYOUT) -b -zz -r flow/gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-rd def_file=$(FLOW_BUILD)/final.def -rd top=$(TOP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+		-rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd out=$(FLOW_BUILD)/merged.gds)
+	$(call run_stage,gds_fill,$(KLAYOUT) -b -r flow/fill.drc -rd input=$(FLOW_BUILD)/merged.gds -rd topcell=$(TOP) \
+		-rd output=$(FLOW_BUILD)/fill.gds -rd keepout=$(KEEPOUT) -rd threads=$(THREADS))
+	$(call run_stage,gds_merge,$(KLAYOUT) -b -zz -r flow/gds.py -rd base=$(FLOW_BUILD)/merged.gds \
+		-rd fill=$(FLOW_BUILD)/fill.gds -rd out=$(FLOW_BUILD)/final.tmp.gds && mv -f $(FLOW_BUILD)/final.tmp.gds $@)
+
+# Hand-off views, each written in a session of its own.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func mbist shift
+define liberty_view
+$$(eval $$(call stamp,view_$(1),$(FLOW_BUILD)/final.odb flow/views.tcl constraints/model.sdc $(FLOW_COMMON) $(CONSTRAINTS)))
+$(VIEWS)/$(TOP)_$(1).lib: $(STAMPS)/view_$(1)
+	$$(call run_stage,view_$(1),FLOW_VIEW=liberty FLOW_VIEW_CORNER=$(1) FLOW_VIEW_MODE= $$(call pnr_run,flow/views.tcl))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(corner))))
+
+define sdc_view
+$$(eval $$(call stamp,view_$(1)_sdc,$(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(VIEWS)/$(TOP)_$(1).sdc: $(STAMPS)/view_$(1)_sdc
+	$$(call run_stage,view_$(1)_sdc,FLOW_VIEW=sdc FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=$(1) $$(call pnr_run,flow/views.tcl))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
+
+$(eval $(call stamp,view_abstract,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl $(FLOW_COMMON)))
+$(VIEWS)/$(TOP).lef: $(STAMPS)/view_abstract
+	$(call run_stage,view_abstract,FLOW_VIEW=abstract FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE= $(call pnr_run,flow/views.tcl))
+
+.PHONY: views
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
 # Placed timing in each mode, from the mode's own constraints.
 MODES := func mbist shift
 define timing_mode
@@ -149,7 +207,11 @@ $(eval $(call stamp,picture,$(FLOW_BUILD)/6_place.odb flow/picture.tcl))
 $(FLOW_BUILD)/6_place.png: $(STAMPS)/picture
 	$(call run_stage,picture,$(call picture_run,flow/picture.tcl))
 
-.PHONY: synth floorplan global-place place timing picture
+.PHONY: synth floorplan global-place place timing picture cts route eco gds
+cts: $(FLOW_BUILD)/8_cts.odb
+route: $(FLOW_BUILD)/10_route.odb
+eco: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_pdn.odb
 global-place: $(FLOW_BUILD)/4_global_place.odb
@@ -166,6 +228,17 @@ check-floorplan: $(FLOW_BUILD)/6_place.odb
 
 print-lefs:
 	@echo $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# The final DEF against the layout targets: keep-out, pins, macros, layers, chains, decaps,
+# spares and the cell count; and the TAP outputs' valid time on the routed design.
+.PHONY: check-layout check-tdo
+check-layout: $(FLOW_BUILD)/final.odb
+	python3 scripts/check_layout.py --floorplan $(FLOW_BUILD)/1_floorplan.def --final $(FLOW_BUILD)/final.def \
+		--settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+check-tdo: $(FLOW_BUILD)/final.odb
+	$(call run_stage,tdo,$(call pnr_run,flow/tdo.tcl))
+	@tail -n 1 $(FLOW_BUILD)/reports/tdo.rpt
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
@@ -208,9 +281,55 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# The bench with its coverage and mutants, as CI runs it.
+.PHONY: function
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Gate-level checks, on the final netlist once routing has written it, else on the placed one.
+# Each run is judged by the bench's verdict line, which a crash or a timeout never prints.
+GATE_BUILD   := build/gate
+GATE_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final.v) $(FLOW_BUILD)/6_place.v)
+GATE_THREADS ?= 4
+GATE_SEED    ?= 1
+GATE_TIMEOUT := 300
+GATE_BENCH   := -f tests/gate/models.f tests/gate/ft_gate_tb.sv
+SCAN_CHAINS  ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+
+# $(call gate_run,NAME,SOURCES,PLUSARGS)
+define gate_run
+	@mkdir -p $(GATE_BUILD)
+	@start=$$(date +%s); \
+	timeout $(GATE_TIMEOUT) $(call sim_run,ft_gate_tb,$(GATE_BENCH) $(2),$(3)) > $(GATE_BUILD)/$(1).log 2>&1; \
+	status=$$?; verdict=$$(grep '^GATE ' $(GATE_BUILD)/$(1).log | tail -n 1); \
+	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^GATE [A-Z]* PASS'; then \
+		echo "$$verdict ($$(( $$(date +%s) - start )) s)"; \
+	else \
+		tail -n 20 $(GATE_BUILD)/$(1).log | grep -v '^GATE '; \
+		echo "$${verdict:-GATE $(1) FAIL: no verdict (exit status $$status)}, see $(GATE_BUILD)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: scan-flush xcheck gate-mbist gate-netlist
+gate-netlist:
+	@test -f $(GATE_NETLIST) || { echo "GATE FAIL: no netlist $(GATE_NETLIST)"; exit 1; }
+
+scan-flush: gate-netlist
+	@test -f $(SCAN_CHAINS) || { echo "GATE SCAN FAIL: no chain report $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(GATE_BUILD)
+	@awk '$$1 ~ /^[0-9]+$$/ { print "+chain_length" $$1 "=" $$3 }' $(SCAN_CHAINS) > $(GATE_BUILD)/scan_chains.f
+	$(call gate_run,scan,$(GATE_NETLIST) -f $(GATE_BUILD)/scan_chains.f,+test=scan +label=$(notdir $(GATE_NETLIST)))
+
+xcheck: gate-netlist
+	$(call gate_run,xcheck_rtl,$(RTL_FILES),+test=xcheck +label=rtl)
+	$(call gate_run,xcheck_netlist,$(GATE_NETLIST),+test=xcheck +label=$(notdir $(GATE_NETLIST)))
+
+gate-mbist: gate-netlist
+	$(call gate_run,mbist,$(GATE_NETLIST),+test=mbist +label=$(notdir $(GATE_NETLIST)))
+
 # CI
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := model-check mutants place equivalence early check-floorplan
+CI_STEPS := model-check function place equivalence early check-floorplan scan-flush xcheck gate-mbist
 
 .PHONY: ci
 ci:

@@ -7,6 +7,8 @@ set cell_lef $::env(FLOW_CELL_LEF)
 set macro_lefs $::env(FLOW_MACRO_LEFS)
 set cell_lib $::env(FLOW_CELL_LIB)
 set macro_libs $::env(FLOW_MACRO_LIBS)
+set fast_cell_lib [expr {[info exists ::env(FLOW_FAST_CELL_LIB)] ? $::env(FLOW_FAST_CELL_LIB) : ""}]
+set fast_macro_libs [expr {[info exists ::env(FLOW_FAST_MACRO_LIBS)] ? $::env(FLOW_FAST_MACRO_LIBS) : ""}]
 
 # Settings of the tool that runs the flow, outside OpenROAD's commands, come from a hook that
 # is sourced once the design is loaded.
@@ -25,6 +27,19 @@ proc read_libraries {} {
 
 proc load_stage {name} {
     read_libraries
+    read_db $::build/$name.odb
+    apply_tool_hook
+}
+
+# From the clock tree on, repair sees the slow and the fast corner in one session.
+proc load_stage_corners {name} {
+    define_corners slow fast
+    foreach lib [concat [list $::cell_lib] $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [list $::fast_cell_lib] $::fast_macro_libs] {
+        read_liberty -corner fast $lib
+    }
     read_db $::build/$name.odb
     apply_tool_hook
 }
@@ -67,6 +82,14 @@ proc read_constraints {file} {
     }
 }
 
+# Behind the tree the clocks are propagated, and the port budgets count from the registers'
+# mean clock arrival, which the constraints look up once this flag is set.
+proc read_tree_constraints {file} {
+    set ::clock_tree_built 1
+    read_constraints $file
+    set_propagated_clock [all_clocks]
+}
+
 # Every endpoint has a clock and a required time, every register a clock. Scan data inputs
 # that are not stitched yet have no net and are no endpoints of any path, so they don't count.
 proc check_constrained {report} {
@@ -83,11 +106,22 @@ proc check_constrained {report} {
             set inst [[ord::get_db_block] findInst $inst_name]
             if {$inst ne "NULL" && [[$inst findITerm $pin_name] getNet] eq "NULL"} continue
         }
+        # An input that nothing reads turns into an endpoint once its delay has a reference pin.
+        if {[string match "unconstrained endpoint*" $section] && [unread_input $name]} continue
         lappend faults "$section: $name"
     }
     if {[llength $faults]} {
         error "timing constraints are incomplete ([llength $faults] faults, such as [lindex $faults 0]), see $report"
     }
+}
+
+proc unread_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
 }
 
 proc read_text {file} {
@@ -283,4 +317,58 @@ proc port_net {name} {
         $bterm connect $net
     }
     return $net
+}
+
+# DECAPS
+# Each gap in the rows gets decaps, largest first, until what is left is narrower than the
+# smallest of them; the rest is left to the filler cells.
+proc place_decaps {masters prefix} {
+    set block [ord::get_db_block]
+    set sizes {}
+    foreach name $masters {
+        set master [[ord::get_db] findMaster $name]
+        lappend sizes [list $master [$master getWidth]]
+    }
+    set sizes [lsort -integer -decreasing -index 1 $sizes]
+    set smallest [lindex $sizes end 1]
+
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set spans {}
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
+                    lappend spans $span
+                }
+            }
+        }
+        lappend spans [list [$box xMax] [$box xMax]]
+        set x [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span start end
+            while {$start - $x >= $smallest} {
+                foreach size $sizes {
+                    lassign $size master width
+                    if {$start - $x >= $width} break
+                }
+                set inst [odb::dbInst_create $block $master "${prefix}[incr count]"]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr x $width
+            }
+            set x [expr {max($x, $end)}]
+        }
+    }
+    puts "placed $count decap cells"
+    return $count
 }

@@ -70,3 +70,58 @@ set place_density 0.62
 # Delay cells stay free for hold repair.
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set setup_slack_target -0.42
+
+# SPARES
+set spare_prefix spare
+set spare_clock clk_core
+set spare_pitch 150.0
+set spare_reach 150.0               ;# every flop within this of a group, x plus y
+set spare_design_reach 130.0
+set spare_area_share 0.02
+set spare_flop sg13g2_sdfrbpq_1
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
+# CLOCK TREE
+set tree_clocks {clk_core clk_fabric tck}
+set clock_tree_cluster_size 8       ;# the library's fanout limit binds the tree too
+set clock_tree_max_skew 0.15
+set clock_tree_max_slew 0.15       ;# slow corner; sign-off allows 150 ps at typical
+set clock_tree_root_buffer sg13g2_buf_8
+# The SRAM clock pins are tapped from the tree ahead of the registers. The lead pays for the
+# phasor read (6.45 ns at slow) and takes most of the SRAM input hold (up to 1.1 ns at slow).
+set macro_clock clk_core
+set macro_clock_pin A_CLK
+set macro_clock_lead 0.5
+set macro_clock_buffer sg13g2_buf_16
+set macro_tap_reach 700.0
+set macro_tap_allowance 0.15        ;# first guess of the tap buffer's delay, ns
+set macro_tap_wire_delay 0.0002     ;# ns per um from the tap buffer to the macro
+set macro_tap_tolerance 0.1
+set macro_tap_fanout 8             ;# loads of a tree net, tap buffer included
+set macro_tap_rounds 4
+set macro_tap_limit 0.5             ;# a tap this far off the lead is taken as wrong
+set setup_margin 0.5
+set hold_margin 0.1
+
+# ROUTING
+# Metal2 is the crowded layer under the SRAMs' pins and in the channels: its capacity is
+# cut most, so that the global routes leave the detailed router room there.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4-TopMetal1 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Long wires left by the routes round the channels are cut by buffers, and setup repair aims
+# past zero to leave room for the extraction that follows.
+set eco_max_wire_length 0
+set eco_setup_margin 0.1
+set eco_limit_margin 10            ;# percent of the slew and load limits kept in hand
+set eco_rounds 2
+
+# TAP OUTPUTS
+set tdo_ports {tdo tdo_oe}
+set tdo_valid_limit 5.0             ;# ns after the falling edge of tck, slow corner

@@ -356,7 +356,8 @@ def check_scan(checks, settings, design, masters):
     for clock, count in zip(pairs[0::2], pairs[1::2]):
         chain_clocks += [clock] * int(count)
 
-    # Repairs may have put buffers or inverters between a flop and the next scan input.
+    # Repairs may have put buffers, inverters or hold delay cells between a flop and the next
+    # scan input.
     def scan_sinks(net, port, depth=0):
         flops_found, reaches_port = [], False
         for owner, pin in nets.get(net, []):
@@ -364,8 +365,8 @@ def check_scan(checks, settings, design, masters):
                 reaches_port |= pin == port
             elif pin == "SCD":
                 flops_found.append(owner)
-            elif pin == "A" and components[owner]["master"].startswith(("sg13g2_buf_", "sg13g2_inv_")) and depth < 16:
-                output = "X" if components[owner]["master"].startswith("sg13g2_buf_") else "Y"
+            elif pin == "A" and components[owner]["master"].startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")) and depth < 16:
+                output = "Y" if components[owner]["master"].startswith("sg13g2_inv_") else "X"
                 more, reached = scan_sinks(pin_net.get((owner, output)), port, depth + 1)
                 flops_found += more
                 reaches_port |= reached
@@ -405,7 +406,10 @@ def check_scan(checks, settings, design, masters):
             faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
         lengths[expected_clock].append(len(chain))
 
-    left_out = [name for name, clock in flops.items() if clock not in unscanned and name not in on_chain]
+    # Spare flops are kept off the chains.
+    spare = settings["spare_prefix"][0] + "_" if settings.get("spare_prefix") else None
+    left_out = [name for name, clock in flops.items()
+                if clock not in unscanned and name not in on_chain and not (spare and name.startswith(spare))]
     tap = [name for name, clock in flops.items() if clock in unscanned and name in on_chain]
     if left_out:
         faults.append(f"{len(left_out)} flops on no chain, such as {left_out[0]}")
