@@ -28,6 +28,7 @@ help:
 	@echo "make model-check      the reference model's self-test on every case"
 	@echo "make bench            the testbench's runs through the sign-off command"
 	@echo "make function         the bench with its coverage and mutants"
+	@echo "make bench-sim        the bench's runs in the four-state simulator"
 	@echo "make ci               every check that CI runs, counted"
 	@echo "Variables: LANES (2 or 4), THREADS, RTL_FILES"
 
@@ -327,9 +328,26 @@ xcheck: gate-netlist
 gate-mbist: gate-netlist
 	$(call gate_run,mbist,$(GATE_NETLIST),+test=mbist +label=$(notdir $(GATE_NETLIST)))
 
+# The bench's runs in the four-state simulator, each judged by its last BENCH line.
+BENCH_FILES := tb/ft_tb_protocol.sv tb/ft_tb_boundary_register.sv tb/fringe_tracker_tb.sv
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p build/bench-sim
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench-sim/runs.txt
+	@failed=0; while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+		timeout 600 $(call sim_run,fringe_tracker_tb,+incdir+tb -f tests/gate/models.f $(RTL_FILES) $(BENCH_FILES),$$args +period_ns=8.333) \
+			> build/bench-sim/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/bench-sim/$$name.log | tail -n 1); \
+		echo "$$args: $${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < build/bench-sim/runs.txt; \
+	[ $$failed -eq 0 ]
+
 # CI
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := model-check function place equivalence early check-floorplan scan-flush xcheck gate-mbist
+CI_STEPS := model-check function bench-sim place equivalence early check-floorplan scan-flush xcheck gate-mbist
 
 .PHONY: ci
 ci:
