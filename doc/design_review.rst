@@ -34,7 +34,7 @@ so.
      - Macros in rows along the north and south edges with 10 um halos and
        80 um channels, leaving a 624 um middle band at four lanes. ``LANES`` = 2
        needs a new arrangement.
-     - floorplan and placement run at the synthesized ``LANES``, and the
+     - floorplan and placement at the synthesized ``LANES`` = 2 (run 5), and the
        floorplan check
    * - R3
      - A BIST started at sweep slot 3,000 raises ``A_BIST_EN`` with functional
@@ -51,7 +51,8 @@ so.
      - serious
      - ``tdo`` and ``tdo_oe`` launch on the falling edge and their budget counts
        from that edge, with the reason in the SDC.
-     - sign-off timing in every mode (not run yet), ``+test=tap`` for the edge
+     - sign-off timing in ``func``, ``mbist`` and ``shift`` on the routed layout (run 6:
+       the ``tck`` paths meet), ``+test=tap`` for the edge
    * - R5
      - The 512x32 phasor read takes 6.45 ns at slow, and SRAM data input hold
        is 0.93 to 1.1 ns, so inputs straight from a flop miss hold by about
@@ -60,8 +61,8 @@ so.
      - Per-macro figures in the specification, the two-lane phasor select after
        the output flops, macro clocks tapped about 0.5 ns early, hold cells in
        the channel budget.
-     - placed timing at slow with the SRAM paths reported; hold at slow and fast
-       after the clock tree (not run yet)
+     - placed timing at slow with the SRAM paths reported (run 5), sign-off hold at slow
+       and fast on the routed layout (run 6, +0.073 ns)
    * - R6
      - The host clears ``RUN`` at slot 3,000 and writes a phasor a few cycles
        later while the lanes still read their macros.
@@ -109,7 +110,7 @@ so.
        filler goes in after routing.
      - moderate
      - Decaps go in again after the last cell change, then filler.
-     - decap check on the final DEF (not built yet, it needs the routed layout)
+     - ``make check-layout`` on the final DEF (every gap wide enough holds a decap)
    * - R13
      - ``dump_end`` is missing on word (14, 63), the next (0, 0) matches, and
        the frame silently gains a dump.
@@ -139,7 +140,7 @@ so.
      - ``ahb_htrans[0]`` is not needed and fails an unread-input check.
      - minor
      - Listed as an unread input with its reason.
-     - sign-off structure check (not run yet)
+     - sign-off structure check on the routed netlist (run 6), with the input listed
    * - R15d
      - About 100 to 300 fabric flops against about 1,000 per core chain, so
        eight balanced chains cannot hold.
@@ -150,12 +151,12 @@ so.
      - A 200 um spare grid leaves flops up to 200 um from a group.
      - minor
      - Grid of at most 150 um and groups in every channel.
-     - spare-distance check (not built yet, spares come with the clock tree)
+     - ``make check-layout`` spare distance (farthest flop 135 um from a group)
    * - R15f
      - VDD and VSS taps had the same coordinates.
      - minor
      - Each TopMetal2 row is a VDD and a VSS strap 30 um apart.
-     - sign-off ir with twelve sources (not run yet), floorplan check of the
+     - sign-off ir over the twelve supply pins (run 6, 0.39%), floorplan check of the
        supply pins
    * - R15g
      - ``s_axis_tready`` and ``m_axis_tready`` had no budget.
@@ -184,7 +185,7 @@ so.
      - The specification asks for ``tdo`` and ``tdo_oe`` valid within 5 ns of
        the falling edge, and the integration notes give the chip the other
        20 ns.
-     - TDO arrival check on the placed timing (not built yet)
+     - ``make check-tdo`` on the routed design (1.47 ns after the falling edge)
    * - S4
      - Four lanes, 7-dump frames with 955 idle cycles end 7,675 cycles apart.
        A test made when the sweep is due lets two sweeps overlap and the
