@@ -135,7 +135,7 @@ so.
        trial order.
      - minor
      - Macro 2l for the first 8 trials, then 2l+1.
-     - a two-lane build's workload (only if ``LANES`` = 2 is chosen)
+     - ``+test=workload`` at ``LANES`` = 2, in both word orders
    * - R15c
      - ``ahb_htrans[0]`` is not needed and fails an unread-input check.
      - minor
