@@ -30,6 +30,7 @@ help:
 	@echo "make function         the bench with its coverage and mutants"
 	@echo "make bench-sim        the bench's runs in the four-state simulator"
 	@echo "make ci               every check that CI runs, counted"
+	@echo "make signoff          GDS, views, own checks and the whole sign-off run"
 	@echo "Variables: LANES (2 or 4), THREADS, RTL_FILES"
 
 # FLOW
@@ -344,6 +345,18 @@ bench-sim:
 		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done < build/bench-sim/runs.txt; \
 	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# Everything from a clean checkout to the filled GDS and the views, the project's own checks, and
+# the whole sign-off run. Its failures are the open items in signoff/pending.
+.PHONY: signoff
+signoff: gds views
+	@status=0; \
+	for step in check-layout check-tdo scan-flush xcheck gate-mbist; do \
+		$(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	exit $$status
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
