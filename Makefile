@@ -47,18 +47,22 @@ LOGS        := $(FLOW_BUILD)/logs
 MACROS      := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Views: the flow platform's copy where it has one, as sign-off reads them, else the kit's.
+# The macros' Liberty always comes from the kit. The platform's copy of the 256x48 views gives
+# A_DOUT a max_capacitance of "6.4e-14" pF for the kit's 0.064, and repair then chases a load
+# limit that no net can meet.
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 view         = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+macro_lib    = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(1).lib)
 TECH_LEF    := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 CELL_LEF    := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 MACRO_LEFS  := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
 CELL_LIB    := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
-MACRO_LIBS  := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+MACRO_LIBS  := $(call macro_lib,slow_1p08V_125C)
 FAST_CELL_LIB   := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
-FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
+FAST_MACRO_LIBS := $(call macro_lib,fast_1p32V_m55C)
 TYP_CELL_LIB    := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
-TYP_MACRO_LIBS  := $(foreach macro,$(MACROS),$(call view,lib,$(macro)_typ_1p20V_25C.lib,sg13g2_sram))
+TYP_MACRO_LIBS  := $(call macro_lib,typ_1p20V_25C)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 

@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -sink_clustering_size $clock_tree_cluster_size -max_skew $clock_tree_max_skew \
-    -max_slew $clock_tree_max_slew -no_inverters
+clock_tree_synthesis -sink_clustering_size $clock_tree_cluster_size -sink_clustering_max_diameter $clock_tree_cluster_diameter \
+    -max_skew $clock_tree_max_skew -max_slew $clock_tree_max_slew -no_inverters
 
 # A clock of a few registers can be left without a tree; its port then gets one buffer.
 foreach clock $tree_clocks {

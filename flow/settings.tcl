@@ -86,6 +86,7 @@ set spare_tie_fanout 8
 # CLOCK TREE
 set tree_clocks {clk_core clk_fabric tck}
 set clock_tree_cluster_size 8       ;# the library's fanout limit binds the tree too
+set clock_tree_cluster_diameter 60.0 ;# um, so that no cluster spans a macro
 set clock_tree_max_skew 0.15
 set clock_tree_max_slew 0.15       ;# slow corner; sign-off allows 150 ps at typical
 set clock_tree_root_buffer sg13g2_buf_8
@@ -106,6 +107,8 @@ set setup_margin 0.5
 set hold_margin 0.1
 
 # ROUTING
+set macro_input_buffer sg13g2_buf_4
+set macro_channel_depth 60.0        ;# in front of a macro that faces no other
 # Metal2 is the crowded layer under the SRAMs' pins and in the channels: its capacity is
 # cut most, so that the global routes leave the detailed router room there.
 set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4-TopMetal1 0.1}
@@ -117,9 +120,9 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # Long wires left by the routes round the channels are cut by buffers, and setup repair aims
 # past zero to leave room for the extraction that follows.
-set eco_max_wire_length 0
-set eco_setup_margin 0.1
-set eco_limit_margin 10            ;# percent of the slew and load limits kept in hand
+set eco_max_wire_length 800         ;# um; longer nets are led round the channels
+set eco_setup_margin 0.3
+set eco_limit_margin 25            ;# percent of the slew and load limits kept in hand
 set eco_rounds 2
 
 # TAP OUTPUTS
