@@ -225,6 +225,11 @@ place: $(FLOW_BUILD)/6_place.odb $(FLOW_BUILD)/reports/timing_func.rpt
 timing: $(foreach mode,$(MODES),$(FLOW_BUILD)/reports/timing_$(mode).rpt)
 picture: $(FLOW_BUILD)/6_place.png
 
+# Picture of the routed layout, for the README.
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/final.odb
+	$(call run_stage,layout_picture,FLOW_PICTURE_STAGE=final $(call picture_run,flow/picture.tcl))
+
 # CHECKS
 
 .PHONY: check-floorplan print-lefs

@@ -5,10 +5,11 @@ read_lef $::env(FLOW_CELL_LEF)
 foreach lef $::env(FLOW_MACRO_LEFS) {
     read_lef $lef
 }
-read_def $build/6_place.def
+set stage [expr {[info exists ::env(FLOW_PICTURE_STAGE)] ? $::env(FLOW_PICTURE_STAGE) : "6_place"}]
+read_def $build/$stage.def
 
 # Cells, macros, the keep-out and the TopMetal1 straps; the Metal1 rails would hide the cells.
 save_image -width 1400 \
     -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
     -display_option {Layers/Via1 false} -display_option {Layers/Via4 false} \
-    $build/6_place.png
+    $build/$stage.png
