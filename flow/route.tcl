@@ -68,7 +68,7 @@ set count 0
 dict for {key pins} $loads {
     lassign $key net_name
     set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block $buffer_master macro_input_[incr count]]
+    set buffer [odb::dbInst_create $block $buffer_master macro_input_buffer_[incr count]]
     set output [odb::dbNet_create $block macro_input_$count]
     set xs [lmap pin $pins { lindex $pin 1 }]
     set ys [lmap pin $pins { lindex $pin 2 }]
