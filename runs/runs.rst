@@ -81,7 +81,7 @@ the clock tree is not a sign-off figure. Area is the synthesized standard-cell a
      - 699,429
      - ``002_tap_falling_edge.rst``
    * - 6
-     - 2cf730f
+     - 2cf730f, flow before f5c4c96
      - 2
      - routed, ECO, first whole sign-off
      - -0.885 (sign-off)
@@ -92,3 +92,39 @@ the clock tree is not a sign-off figure. Area is the synthesized standard-cell a
      - 40,225 / 42,038
      - 699,429
      - ``003_first_signoff.rst``
+   * - 7
+     - f5c4c96
+     - 2
+     - routed, ECO (setup margin 0.5 ns, tree slew aim 0.15 ns, port buffers)
+     - -0.146 (flow)
+     - -0.55 (flow)
+     - +0.109
+     - about 2,600 tracks over adjusted capacity, bank 2 channel 137%
+     - 0 router
+     - 40,225 / 42,038
+     - 699,429
+     - ``005_layout_closure.rst``
+   * - 8
+     - f5c4c96
+     - 2
+     - routed, ECO, filled GDS, views, partial sign-off
+     - -0.229 (sign-off), -0.039 (flow)
+     - -0.05 (flow)
+     - +0.109
+     - about 2,600 tracks over adjusted capacity
+     - 0 router
+     - 40,225 / 42,038
+     - 699,429
+     - ``005_layout_closure.rst``
+   * - 9
+     - see the flow commits after f5c4c96
+     - 2
+     - routed, ECO, filled GDS, views; partial sign-off, whole sign-off started
+     - +0.277 (sign-off, before the last ECO round), +0.309 (flow)
+     - 0
+     - +0.108
+     - 2,423 tracks over adjusted capacity
+     - 0 router; KLayout density open
+     - 44,657 logic after layout
+     - 944,145 (placed)
+     - ``005_layout_closure.rst``
