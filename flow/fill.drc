@@ -46,8 +46,13 @@ while y < die.top * dbu
 end
 [["Metal2", 10], ["Metal3", 30]].each do |name, number|
   free = inside - keepout - trans - macros - (input(number, 0) + input(number, 2)).sized(spacing)
-  pieces = (free - grid).sized(-0.5).sized(0.5)
-  crowded = pieces.space(gap, projection).polygons(0.001)
+  pieces = (free - grid).sized(-0.5).sized(0.5).merged
+  # The opening can leave necks and corners under 1 um (MFil.a1), and corners of pieces nearer
+  # than 0.42 um to each other (MFil.b); both are measured corner to corner here, and each
+  # piece that has one is dropped.
+  narrow = pieces.width(1.0, euclidian).polygons(0.001)
+  pieces -= pieces.interacting(narrow)
+  crowded = pieces.space(gap, euclidian).polygons(0.001)
   pieces -= pieces.interacting(crowded)
   pieces.output(number, 22)
 end
