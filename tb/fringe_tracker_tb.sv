@@ -2011,6 +2011,9 @@ module fringe_tracker_tb;
 
     // TESTS
     `include "fringe_tracker_tb_tests.svh"
+`ifdef FT_TB_INSIDE
+    `include "fringe_tracker_tb_inside.svh"
+`endif
 
     // MAIN
     initial begin : main
@@ -2049,6 +2052,9 @@ module fringe_tracker_tb;
         join_none
         case (test_name)
             "workload", "fringe", "overrun", "stream_errors", "backpressure", "resets", "access", "mbist", "tap": ;
+`ifdef FT_TB_INSIDE
+            "resets_inside", "mbist_fault": ;
+`endif
             default: fail($sformatf("no test named %s", test_name));
         endcase
 
