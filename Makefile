@@ -338,16 +338,22 @@ xcheck: gate-netlist
 gate-mbist: gate-netlist
 	$(call gate_run,mbist,$(GATE_NETLIST),+test=mbist +label=$(notdir $(GATE_NETLIST)))
 
-# The bench's runs in the four-state simulator, each judged by its last BENCH line.
+# The bench's runs in the four-state simulator, each judged by its last BENCH line: the design's
+# own bench from design.json, then the second bench of signoff/$(TOP).toml.
 BENCH_FILES := tb/ft_tb_protocol.sv tb/ft_tb_boundary_register.sv tb/fringe_tracker_tb.sv
+INSIDE_FILES := +define+FT_TB_INSIDE tb/ft_tb_inside.sv
 
 .PHONY: bench-sim
 bench-sim:
 	@mkdir -p build/bench-sim
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench-sim/runs.txt
-	@failed=0; while read -r args; do \
+	@python3 -c 'import json, tomllib; \
+		print("\n".join("main " + args for args in json.load(open("design.json"))["bench"]["plusargs"])); \
+		print("\n".join("inside " + args for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] for args in bench["plusargs"]))' \
+		> build/bench-sim/runs.txt
+	@failed=0; while read -r set args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-		timeout 600 $(call sim_run,fringe_tracker_tb,+incdir+tb -f tests/gate/models.f $(RTL_FILES) $(BENCH_FILES),$$args +period_ns=8.333) \
+		extra=$$([ "$$set" = inside ] && echo "$(INSIDE_FILES)"); \
+		timeout 600 $(call sim_run,fringe_tracker_tb,+incdir+tb -f tests/gate/models.f $(RTL_FILES) $$extra $(BENCH_FILES),$$args +period_ns=8.333) \
 			> build/bench-sim/$$name.log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/bench-sim/$$name.log | tail -n 1); \
 		echo "$$args: $${verdict:-no verdict}"; \

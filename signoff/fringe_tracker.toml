@@ -43,6 +43,18 @@ what = "constant_output"
 names = ["m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
 reason = "a correction beat is {5'b0, telescope[2:0], correction[23:0]}; the top five bits are zero by the interface"
 
+# SECOND BENCH
+# The same testbench with the probes that judge what the ports cannot show: macro enables and
+# synchronizers when a reset is asserted between clock edges, and a memory fault that only
+# the BIST's read and write pairs can find.
+
+[[extra_bench]]
+top = "fringe_tracker_tb"
+files = ["tb/ft_tb_inside.sv", "tb/ft_tb_protocol.sv", "tb/ft_tb_boundary_register.sv", "tb/fringe_tracker_tb.sv"]
+inc = ["tb"]
+defines = ["FT_TB_INSIDE"]
+plusargs = ["+test=resets_inside", "+test=mbist_fault"]
+
 # SCAN
 
 [[inserted]]
