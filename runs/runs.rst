@@ -5,6 +5,10 @@ One row per run of the flow. Timing is at the slow corner (1.08 V, 125 C) with 5
 the specified uncertainty, in the ``func`` mode. Placed figures use ideal clocks, so hold before
 the clock tree is not a sign-off figure. Area is the synthesized standard-cell area.
 
+``signoff.csv`` holds the main figures of run 10's whole sign-off. The sign-off command wrote
+it (``signoff run signoff/fringe_tracker.toml --record``), and later whole runs are held to it
+within 2%.
+
 .. list-table::
    :header-rows: 1
 
@@ -128,3 +132,15 @@ the clock tree is not a sign-off figure. Area is the synthesized standard-cell a
      - 44,657 logic after layout
      - 944,145 (placed)
      - ``005_layout_closure.rst``
+   * - 10
+     - 9b505e9
+     - 2
+     - run 9's database, fill cleaned up, whole sign-off: OPEN, TM2.c alone
+     - +0.066 (sign-off), +0.309 (flow)
+     - 0
+     - +0.108
+     - 2,545 tracks over adjusted capacity, none over the raw tracks
+     - 0 router; sign-off TM2.c only
+     - 44,657 logic after layout
+     - 944,156 (sign-off)
+     - ``006_whole_signoff.rst``
