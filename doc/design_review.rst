@@ -151,12 +151,12 @@ so.
      - A 200 um spare grid leaves flops up to 200 um from a group.
      - minor
      - Grid of at most 150 um and groups in every channel.
-     - ``make check-layout`` spare distance (farthest flop 135 um from a group)
+     - ``make check-layout`` spare distance (run 10, farthest flop 126 um from a group)
    * - R15f
      - VDD and VSS taps had the same coordinates.
      - minor
      - Each TopMetal2 row is a VDD and a VSS strap 30 um apart.
-     - sign-off ir over the twelve supply pins (run 6, 0.39%), floorplan check of the
+     - sign-off ir over the twelve supply pins (run 10, 0.77% on VDD), floorplan check of the
        supply pins
    * - R15g
      - ``s_axis_tready`` and ``m_axis_tready`` had no budget.
