@@ -94,6 +94,34 @@ of 98 flops (run 5). ``scan_en`` opens every clock gate and disables every SRAM,
 Hand-off views
 --------------
 
-The layout flow builds the views from the routed database: the filled GDS, the LEF, Liberty at
-the slow, typical and fast corners, the netlist, SPEF for each corner and the SDC of each mode.
-They are not built yet.
+``make views`` builds the views from the routed database into ``build/flow/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout with metal fill
+     - ``fringe_tracker.gds``
+   * - abstract, without the keep-out's obstructions
+     - ``fringe_tracker.lef``
+   * - Liberty at slow, typical and fast
+     - ``fringe_tracker_slow.lib``, ``fringe_tracker_typ.lib``, ``fringe_tracker_fast.lib``
+   * - netlist
+     - ``fringe_tracker.v``
+   * - parasitics
+     - ``fringe_tracker_slow.spef`` and the same extraction for the other corners
+   * - constraints
+     - ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc``, ``fringe_tracker_shift.sdc``
+
+Each Liberty view is written in a session with its own corner alone, from ports with loads and
+no driving cell. Views are not committed, because ``make views`` rebuilds them from the
+sources.
+
+On run 10 the block draws 40.7 mW at the typical corner in the sustained workload, and its
+static drop is 0.77% on VDD and 0.22% on VSS from the twelve pins. At 1.25 times that power
+the block's drop is 0.96%, so the chip's straps and bumps may add at most 1.04% to stay within
+2%.
+
+TopMetal2 is left empty over the whole block, fill included. The kit's global TopMetal2
+density rule (25%) must be met at chip level by the chip's straps and fill over the block.
