@@ -95,3 +95,28 @@ reason = "request words held while the request is high; the core takes them on t
 scheme = "qualified"
 from = ["u_host_cdc.core_response_error", "u_host_cdc.core_response_rdata"]
 reason = "response words held while core_done is high; the fabric takes them on the synchronized core_done"
+
+# FAULTS
+# One fault for each gate-level check, planted in the copy's final netlist.
+
+[[fault]]
+name = "scan_link_cut"
+build = "sh tests/gate/plant_fault.sh scan_link"
+command = "make scan-flush"
+says = "GATE SCAN FAIL"
+needs = ["build/flow/final.v", "build/flow/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "output_flop_without_reset"
+build = "sh tests/gate/plant_fault.sh output_reset"
+command = "make xcheck"
+says = "GATE XCHECK FAIL"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "bist_data_pin_tied"
+build = "sh tests/gate/plant_fault.sh bist_data"
+command = "make gate-mbist"
+says = "GATE MBIST FAIL"
+needs = ["build/flow/final.v"]
+
