@@ -119,5 +119,35 @@ the design's own bench alone, which is what counts at a release, the mutant figu
 core edges, so the output is 0 before the reset ends. Only a reset shorter than the specified
 minimum shows it.
 
+From a clean checkout
+---------------------
+
+A clone of commit 9b505e9 with an empty build folder ran ``make gds views`` (about five
+minutes at 6 threads), and then ``make signoff`` at commit d8c5faa, which changed only
+documents. Its ``final.odb`` and ``final.def`` equal run
+10's bit for bit. The project's own checks gave the same figures (TDO 1.242 ns, every chain
+flushes, no unknown control output, BIST pass, and ``check-layout`` failing on the cell count
+alone), and the whole sign-off ended as run 10 did, now with the record compared::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN fringe_tracker (not signed off): 28 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone that has no locked copy beside it.
+
+Faults
+------
+
+Three ``[[fault]]`` entries now plant one fault each into the final netlist of sign-off's copy
+of the project: a scan link tied to 0, an output flop's reset tied off, and a BIST data pin of
+a phasor macro tied to 0. ``signoff run --only faults`` passed 3 of 3: ``scan-flush``,
+``xcheck`` and ``gate-mbist`` each passed on the clean copy and printed their ``FAIL`` line on
+the faulty one.
+
+The whole run on commit 6983367, with the faults in, ended::
+
+    PASS  faults       3 of 3 items passed, 10 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN fringe_tracker (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, levels
+
 Not checked: the Magic deck's full rules (``[decks] magic``) were not run. The views of
 ``make views`` are not committed, so there is no ``[[rebuilt]]`` entry.
