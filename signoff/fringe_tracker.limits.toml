@@ -108,3 +108,13 @@ max = 30720
 figure = "latency_tail_cycles"
 value = "bench_latency_cycles - 30720 / bench_lanes"
 max = 256
+
+# OUTLINE
+# Fixed at RTL freeze: 1.4:1, at 52% of the area left by macros, halos and the keep-out for the
+# frozen netlist's synthesized cell area, 1,866.24 x 1,334.34 um = 2.490e6 um2. The band allows
+# row and site rounding only; the outline no longer follows the netlist.
+
+[[goal]]
+figure = "die_area_um2"
+min = 2480000
+max = 2500000
