@@ -20,6 +20,8 @@ help:
 	@echo "make eco              repair on the routed design: final.odb, .def, .v"
 	@echo "make gds              final.gds: streamed DEF, cell layouts and metal fill"
 	@echo "make views            LEF, Liberty by corner, SPEF, SDC by mode, netlist, GDS"
+	@echo "make refresh-views    copy the built LEF, Liberty and SDC into views/"
+	@echo "make view-sums        size and SHA-256 of every built view"
 	@echo "make check-layout     the final DEF against the layout targets"
 	@echo "make check-tdo        tdo and tdo_oe valid time after the falling edge of tck"
 	@echo "make scan-flush       shift through every scan chain of the final netlist"
@@ -174,30 +176,65 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds
 	$(call run_stage,gds_merge,$(KLAYOUT) -b -zz -r flow/gds.py -rd base=$(FLOW_BUILD)/merged.gds \
 		-rd fill=$(FLOW_BUILD)/fill.gds -rd out=$(FLOW_BUILD)/final.tmp.gds && mv -f $(FLOW_BUILD)/final.tmp.gds $@)
 
-# Hand-off views, each written in a session of its own.
+# Hand-off views, each written in a session of its own. Each Liberty view reads its own corner's
+# SPEF, which the layout writes from one extraction with the capacitance scaled by corner.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func mbist shift
+COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+BUILT_VIEWS := $(COMMITTED_VIEWS) $(TOP).v $(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
+
+# The views' header names the last commit that changed what they are built from: rtl/,
+# constraints/, flow/ and tools/ without their documents, and the lines of this file from its
+# top to RTL_FILES and from FLOW to CHECKS. A later commit that changes none of these rebuilds
+# the same views. Sources with changes that are not committed are marked as such.
+VIEW_SOURCES := rtl constraints flow tools
+VIEW_COMMIT := $(shell \
+	sources=$$(git log -1 --format=%H -- $(VIEW_SOURCES) ':!*.rst' 2>/dev/null); \
+	rules=$$(git log -1 --format=%H -s -L '1,/^RTL_FILES/:Makefile' -L '/^. FLOW$$/,/^. CHECKS$$/:Makefile' 2>/dev/null); \
+	if [ -n "$$sources" ] && [ -n "$$rules" ]; then \
+		if git merge-base --is-ancestor $$rules $$sources; then echo $$sources; else echo $$rules; fi; \
+		[ -z "$$(git status --porcelain -- $(VIEW_SOURCES) Makefile)" ] || echo with local changes; \
+	fi)
+view_run = FLOW_VIEW=$(1) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(3) FLOW_VIEW_COMMIT='$(VIEW_COMMIT)' $(call pnr_run,flow/views.tcl)
+
 define liberty_view
-$$(eval $$(call stamp,view_$(1),$(FLOW_BUILD)/final.odb flow/views.tcl constraints/model.sdc $(FLOW_COMMON) $(CONSTRAINTS)))
+$$(eval $$(call stamp,view_$(1),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_$(1).spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEW_COMMIT)))
 $(VIEWS)/$(TOP)_$(1).lib: $(STAMPS)/view_$(1)
-	$$(call run_stage,view_$(1),FLOW_VIEW=liberty FLOW_VIEW_CORNER=$(1) FLOW_VIEW_MODE= $$(call pnr_run,flow/views.tcl))
+	$$(call run_stage,view_$(1),$$(call view_run,liberty,$(1),))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(corner))))
 
 define sdc_view
-$$(eval $$(call stamp,view_$(1)_sdc,$(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$$(eval $$(call stamp,view_$(1)_sdc,$(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(VIEW_COMMIT)))
 $(VIEWS)/$(TOP)_$(1).sdc: $(STAMPS)/view_$(1)_sdc
-	$$(call run_stage,view_$(1)_sdc,FLOW_VIEW=sdc FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=$(1) $$(call pnr_run,flow/views.tcl))
+	$$(call run_stage,view_$(1)_sdc,$$(call view_run,sdc,slow,$(1)))
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
 
-$(eval $(call stamp,view_abstract,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,view_abstract,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/views.tcl $(FLOW_COMMON),$(VIEW_COMMIT)))
 $(VIEWS)/$(TOP).lef: $(STAMPS)/view_abstract
-	$(call run_stage,view_abstract,FLOW_VIEW=abstract FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE= $(call pnr_run,flow/views.tcl))
+	$(call run_stage,view_abstract,$(call view_run,abstract,slow,))
+
+$(VIEWS)/$(TOP)_%.spef: $(FLOW_BUILD)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: views
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+
+# Abstract, Liberty and SDC are committed under views/. Netlist, GDS and SPEF stay built, and
+# the release record takes their sizes and checksums.
+.PHONY: refresh-views view-sums
+refresh-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+view-sums: views
+	@for file in $(BUILT_VIEWS); do \
+		test -f $(VIEWS)/$$file || { echo "no view $(VIEWS)/$$file"; exit 1; }; \
+		printf '%-28s %10s  %s\n' $$file $$(stat -c %s $(VIEWS)/$$file) $$(sha256sum $(VIEWS)/$$file | cut -d ' ' -f 1); \
+	done
 
 # Placed timing in each mode, from the mode's own constraints.
 MODES := func mbist shift
