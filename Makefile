@@ -22,6 +22,7 @@ help:
 	@echo "make views            LEF, Liberty by corner, SPEF, SDC by mode, netlist, GDS"
 	@echo "make refresh-views    copy the built LEF, Liberty and SDC into views/"
 	@echo "make view-sums        size and SHA-256 of every built view"
+	@echo "make check-views      the committed views read as the top reads them"
 	@echo "make check-layout     the final DEF against the layout targets"
 	@echo "make check-tdo        tdo and tdo_oe valid time after the falling edge of tck"
 	@echo "make scan-flush       shift through every scan chain of the final netlist"
@@ -287,6 +288,17 @@ check-layout: $(FLOW_BUILD)/final.odb
 check-tdo: $(FLOW_BUILD)/final.odb
 	$(call run_stage,tdo,$(call pnr_run,flow/tdo.tcl))
 	@tail -n 1 $(FLOW_BUILD)/reports/tdo.rpt
+
+# The committed views as the top reads them: clock pins and the arcs of every port in each
+# Liberty view, and the abstract's pins, supply pins and keep-out. VIEW_DIR=$(VIEWS) reads the
+# built ones.
+VIEW_DIR ?= views
+
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(VIEW_DIR) --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+		--tech-lef $(TECH_LEF) --interface doc/interface.rst --integration doc/integration.rst \
+		--settings flow/settings.tcl --config $(SIGNOFF_CONFIG)
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
