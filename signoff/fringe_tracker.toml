@@ -120,3 +120,33 @@ command = "make gate-mbist"
 says = "GATE MBIST FAIL"
 needs = ["build/flow/final.v"]
 
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/fringe_tracker.lef"
+built = "build/flow/views/fringe_tracker.lef"
+
+[[rebuilt]]
+committed = "views/fringe_tracker_slow.lib"
+built = "build/flow/views/fringe_tracker_slow.lib"
+
+[[rebuilt]]
+committed = "views/fringe_tracker_typ.lib"
+built = "build/flow/views/fringe_tracker_typ.lib"
+
+[[rebuilt]]
+committed = "views/fringe_tracker_fast.lib"
+built = "build/flow/views/fringe_tracker_fast.lib"
+
+[[rebuilt]]
+committed = "views/fringe_tracker_func.sdc"
+built = "build/flow/views/fringe_tracker_func.sdc"
+
+[[rebuilt]]
+committed = "views/fringe_tracker_mbist.sdc"
+built = "build/flow/views/fringe_tracker_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/fringe_tracker_shift.sdc"
+built = "build/flow/views/fringe_tracker_shift.sdc"
