@@ -468,7 +468,8 @@ def check_liberty(checks, corner, view, ports, allowed, chains, shift_clocks):
     checks.check(f"{corner} pins", set(pins) == names,
                  f"{len(pins)} pins, as the port table" if set(pins) == names else
                  f"missing {sorted(names - set(pins))[:8]}, not in the port table {sorted(set(pins) - names)[:8]}")
-    wrong = [name for name in names & set(pins) if pins[name]["direction"] != ports[name]["direction"] + "put"]
+    wrong = [name for name in names & set(pins)
+             if pins[name]["direction"] != {"in": "input", "out": "output"}[ports[name]["direction"]]]
     checks.check(f"{corner} directions", not wrong, f"wrong on {sorted(wrong)}" if wrong else "as the port table")
 
     clocks = sorted(name for name in names if ports[name]["clock"] in ("", name))
@@ -614,10 +615,10 @@ def check_lef(checks, block, ports, layers, notes):
     above = sorted({layer for layer, _ in block["obstructions"] if layer in names and names.index(layer) > names.index(highest)})
     obstructed = sorted({layer for layer, _ in block["obstructions"]}, key=lambda layer: names.index(layer) if layer in names else -1)
     checks.check("LEF keep-out", not inside and not above,
-                 f"no shape in the {notes['keepout'][0]:g} x {notes['keepout'][1]:g} um north-east corner, "
-                 f"obstructions on {', '.join(obstructed)}"
-                 + (f"; inside: {'; '.join(inside[:4])}" if inside else "")
-                 + (f"; above {highest}: {', '.join(above)}" if above else ""))
+                 f"{len(inside)} shapes in the {notes['keepout'][0]:g} x {notes['keepout'][1]:g} um north-east corner"
+                 + (f" ({'; '.join(inside[:4])})" if inside else "")
+                 + f", obstructions on {', '.join(obstructed)}"
+                 + (f", above {highest} on {', '.join(above)}" if above else ""))
 
 
 def check_headers(checks, files):
