@@ -280,6 +280,19 @@ equivalence: $(EQUIV_DIR)/passed
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# INTEGRATION NOTES
+# The notes' tables, from the routed database, the flow's reports and the last whole sign-off.
+# NOTES_RUN names the run that made them. These targets read what is built as it stands, so
+# they never start a flow stage.
+NOTES_RUN     ?= 10
+NOTES_TABLES  := doc/tables
+
+.PHONY: notes-tables pin-table
+notes-tables: pin-table
+
+pin-table:
+	python3 scripts/pin_table.py --def $(FLOW_BUILD)/final.def --run $(NOTES_RUN) --out $(NOTES_TABLES)/pins.rst
+
 # VERIFICATION
 
 .PHONY: model-check bench mutants
