@@ -286,12 +286,16 @@ clean-flow:
 # they never start a flow stage.
 NOTES_RUN     ?= 10
 NOTES_TABLES  := doc/tables
+SIGNOFF_FULL  ?= build/signoff/full
 
-.PHONY: notes-tables pin-table
-notes-tables: pin-table
+.PHONY: notes-tables pin-table port-slack
+notes-tables: pin-table port-slack
 
 pin-table:
 	python3 scripts/pin_table.py --def $(FLOW_BUILD)/final.def --run $(NOTES_RUN) --out $(NOTES_TABLES)/pins.rst
+
+port-slack:
+	python3 scripts/port_slack.py $(SIGNOFF_FULL)/timing --run $(NOTES_RUN) --rst $(NOTES_TABLES)/port_slack.rst
 
 # VERIFICATION
 
