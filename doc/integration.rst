@@ -1,127 +1,283 @@
 Integration notes
 =================
 
-These notes give what the chip needs to place, connect and time ``fringe_tracker``. Figures
-that come from a layout name the run in ``runs/runs.rst`` that made them. The block is not
-signed off yet, so they can still move.
+``fringe_tracker`` is a flat hard block in IHP SG13G2 with 13 SRAM macros inside. It takes the
+correlator's stream on its west edge at 120 MHz (``clk_core``), sends six delay corrections a
+frame on its east edge, and has its AHB-Lite slave on ``clk_fabric`` (100 MHz), its TAP on
+``tck`` (20 MHz) and its test pins on the south edge. The three clocks are asynchronous to each
+other, and the block synchronizes every crossing. Its function, ports and registers are given
+in *fringe_tracker specification* and *fringe_tracker interface*, which stay the authority.
+These notes give what the chip needs to place, connect, time and test the block.
+
+The block is not signed off. Its whole sign-off ends open on TopMetal2 density alone, which the
+chip has to meet (see `TopMetal2 density`_). Every figure below names the run of the run table
+(*Runs*) that made it. The tables come from run 10's routed database and whole sign-off and are
+generated. After a later run they are renewed with ``make notes-tables NOTES_RUN=N``, which
+reads the routed database, the flow's reports and the sign-off folder as they stand and never
+starts the flow.
 
 Outline and keep-out
 --------------------
 
-At ``LANES`` = 2 the die is 1,866.24 x 1,334.34 um (run 5, detailed placement). The
-north-east corner holds a 120 x 120 um keep-out for the chip's process and temperature
-monitor. The block has no cells, macros, wires or pins there on any layer, and its LEF leaves
-the area open. The block uses Metal1 to TopMetal1. TopMetal2 is the chip's.
+The die is 1,866.24 x 1,334.34 um (2.490 mm2) with its origin at the lower left corner. The
+outline was fixed at RTL freeze and no longer follows the netlist. The rows keep 2.4 um from the
+west and east edges and one row (3.78 um) from the south and north edges, so that the rails and
+their vias stay inside the die.
+
+The north-east corner holds a 120 x 120 um keep-out for the chip's monitor, from x = 1,746.24
+to 1,866.24 um and y = 1,214.34 to 1,334.34 um. The block has no cells, macros, pins or wires
+there on any layer. Inside the block the corner carries a placement blockage and a routing
+obstruction on every layer, and the abstract LEF leaves them out, so that the chip can place
+its monitor and route to it.
+
+The block draws on Metal1 to TopMetal1. TopMetal2 over the whole block belongs to the chip,
+whose supply straps cross it there, and the block has nothing on it, fill included.
+
+Pins
+----
+
+The 204 signal pins sit on three edges, each facing its neighbour: the stream, ``clk_core`` and
+``rst_core_n`` on the west, the corrections on the east, and AHB-Lite, ``clk_fabric``,
+``rst_fabric_n``, the TAP, the boundary register control and the test pins on the south. The
+north edge has none. West and east pins are on Metal3 and south pins on Metal2, each a
+0.2 um wide shape that touches the die's edge. The supply pins are TopMetal1 rectangles inside
+the outline (see `Supply`_). The tables below give every pin shape of run 10's ``final.def``.
+
+.. include:: tables/pins.rst
 
 Supply
 ------
 
 The chip's TopMetal2 straps cross the block in two rows, at 25% and 75% of its height, each row
-a VDD strap and a VSS strap 30 um apart. The block's supply pins are 6 x 10 um rectangles on
-TopMetal1 under those straps, where they cross the block's TopMetal1 straps at 1/6, 1/2 and 5/6
-of the width. Centres in um from the die's lower left corner (run 5):
+a VDD strap and a VSS strap 30 um apart. The block's supply pins are 6 x 10 um TopMetal1
+rectangles under those straps, where they cross the block's own TopMetal1 straps at 1/6, 1/2
+and 5/6 of the width. There are six for VDD and six for VSS, at the positions given in the
+``VDD`` and ``VSS`` rows of the pin table. The chip must drop a via stack from each strap onto each of these twelve
+pins. They are the only supply connections of the block, and sign-off takes them as its ideal
+sources.
 
-.. list-table::
-   :header-rows: 1
+The IR-drop limit is 2% of the supply at 1.25 times the sustained workload's power, which is
+1.6% (19.2 mV of 1.2 V) at the workload's own power, since static drop scales with current.
+That 2% is shared between the block's grid and the chip's. On run 10 the block's static drop
+from the twelve pins is 0.77% on VDD (9.23 mV) and 0.22% on VSS (2.58 mV) at 40.7 mW. At 1.25
+times that power the block takes 0.96% on VDD and 0.27% on VSS, so the chip's straps, vias and
+bumps may add at most 1.04% on VDD and 1.73% on VSS.
 
-   * - net
-     - x
-     - y
-   * - VDD
-     - 306.04, 928.12, 1,550.20
-     - 318.585 and 985.755
-   * - VSS
-     - 316.04, 938.12, 1,560.20
-     - 348.585 and 1,015.755
+Port budgets and slack
+----------------------
 
-The chip must drop a via stack from each strap onto each of these twelve pins. The block's
-static IR-drop limit is 1.6% of the supply at the sustained workload's power, measured from
-these pins. The drop in the chip's own straps and bumps adds to it, so the chip's grid must
-keep its share of the 2% (at 1.25 times the workload's power) below what the block leaves.
-
-Ports
------
-
-Pins are placed on the edge that faces their neighbour: the correlator stream and
-``clk_core`` on the west, the corrections on the east, and AHB-Lite, the TAP, the boundary
-register control and the scan ports on the south.
+The constraints give the chip a share of each clock period outside the block's pins. The
+budgets count from the mean clock arrival at the block's registers, not from the clock pin
+(see `Clocks`_). Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to
+drive 10 fF. The earliest external delay is 0 ns everywhere, so the block keeps hold with
+nothing added outside.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget at the block's pins
-     - note
-   * - ``s_axis_*``
-     - 3.3 ns in and out, on ``clk_core``
-     - the neighbour abuts; ``s_axis_tready`` takes the output budget
-   * - ``m_axis_*``
-     - 4.2 ns in and out, on ``clk_core``
-     - the delay-line controller is across the die; ``m_axis_tready`` takes the input budget
-   * - ``ahb_*``
-     - 4.5 ns in and out, on ``clk_fabric``
-     -
-   * - ``tms``, ``tdi``, ``trst_n``, ``bsr_*``
-     - 25 ns in and out, on ``tck``
-     - ``bsr_tdo`` passes one more cell in the block, so the boundary register reads one
-       cell longer at TDO than the pad ring's chain
-   * - ``tdo``, ``tdo_oe``
-     - valid within 5 ns of the falling edge of ``tck``
-     - the chip has the other 20 ns of the half period to the board's receiver
-   * - ``scan_*``, ``test_mode``
+     - time the chip may take outside the pins
+     - modes
+   * - ``s_axis_*`` (west)
+     - 3.3 ns in and out on ``clk_core``. ``s_axis_tready`` runs back to the abutting
+       correlator, so it takes the same budget as an output.
+     - ``func``, ``mbist``
+   * - ``m_axis_*`` (east)
+     - 4.2 ns in and out on ``clk_core``. The delay-line controller is across the die, and
+       ``m_axis_tready`` takes the input budget.
+     - ``func``, ``mbist``
+   * - ``ahb_*`` (south)
+     - 4.5 ns in and out on ``clk_fabric``
+     - ``func``, ``mbist``
+   * - ``trst_n``, ``tms``, ``tdi``, ``bsr_*`` (south)
+     - 25 ns in and out on the rising edge of ``tck``
+     - all
+   * - ``tdo``, ``tdo_oe`` (south)
+     - 25 ns from the falling edge of ``tck``, of which the block keeps 5 ns
+     - all
+   * - ``scan_*``, ``test_mode`` (south)
      - 25 ns on the 50 ns shift clocks
-     - ``scan_en`` and ``test_mode`` are static in functional operation
+     - ``shift``
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - no input delay. The release is resynchronized, and inside the block the pin keeps a
+       bound of one period of its clock.
+     - all
 
-The block's timing assumes an ``sg13g2_buf_4`` driving every input and a 10 fF load on every
-output.
+In ``shift`` the tester holds the stream, correction and AHB inputs still, and their outputs
+keep only a bound of half a shift period. Outside ``shift`` the chip holds ``scan_in`` low and
+``scan_en`` and ``test_mode`` at 0, and nothing reads ``scan_out``.
 
-Clocks and resets
------------------
+The table below gives the block's worst slack at each group of ports when the chip takes its
+whole budget, from the whole sign-off of run 10 in each mode at its three corners. The setup
+columns include the recovery of ``trst_n`` and the maximum-delay bounds, and the hold columns
+the removal of ``trst_n``. The last rows are the block's worst path of any kind, for
+comparison. Sign-off's path reports (``setup.rpt``, ``hold.rpt``) list only the five worst paths
+of each clock group, so ``make port-slack`` takes the ports' figures from the endpoint table
+that sign-off writes beside them (``sta.tsv``), which holds the worst path of every endpoint.
+An input's figure is therefore the worst of the endpoints whose worst path starts at it.
 
-``clk_core`` (120 MHz), ``clk_fabric`` (100 MHz) and ``tck`` (20 MHz) are asynchronous to each
-other, and the block synchronizes every crossing. In ``shift`` mode the tester drives
-``clk_core`` and ``clk_fabric`` at 20 MHz. ``rst_core_n`` and ``rst_fabric_n`` may be asserted
-at any time and must stay low for 4 cycles of both ``clk_core`` and ``clk_fabric``, with the
-clocks running. ``trst_n`` must stay low for 2 cycles of ``tck`` and 4 of ``clk_core``.
+.. include:: tables/port_slack.rst
+
+On run 10 the tightest port is ``m_axis_tready`` at the slow corner, with 1.253 ns left after
+its 4.2 ns budget. ``mbist`` has the same constraints as ``func`` and gives the same figures.
+
+Clocks
+------
+
+The table below gives the insertion delay of each clock from its pin to the registers and to
+the SRAM macros' clock pins (``A_CLK``), and the skew as the spread between the earliest and the
+latest sink. ``make clock-report`` measures them on run 10's ``final.odb`` with the ``func``
+constraints and the clocks propagated, one corner a session (``flow/clock_report.tcl``). The
+5% derates are taken out, so the figures are the trees' own delays. A register on the falling
+edge of ``tck`` is counted from that edge. The registers include the spare flops, which hang on
+``clk_core``. Only ``clk_core`` clocks macros.
+
+.. include:: tables/clocks.rst
+
+The SRAM clock pins are tapped from the tree about 0.5 ns ahead of the registers on purpose. The
+lead pays for the phasor read and most of the SRAM input hold, so the chip must not balance the
+``A_CLK`` arrival against the registers'. On run 10 the mean lead is 0.51 ns at slow.
+
+The parasitics are the flow's extraction of the routed design with the capacitance scaled by
+1.12 for slow (``final_slow.spef``) and 0.88 for fast (``final_fast.spef``), with the resistance
+unscaled. Run 10's flow wrote only the unscaled ``final.spef``, so for these figures the two
+files were made from it by changing its ``*C_UNIT`` line. The slow corner is 1.08 V and 125 C, the
+fast corner 1.32 V and -40 C for the cells and -55 C for the macros.
+
+Resets
+------
+
+The three resets are asserted asynchronously and need no order between them. Each must stay
+low while the clocks run, for at least the cycles below, so that the reset state reaches every
+synchronizer behind it (*fringe_tracker specification*, section Clocks and resets):
+
+- ``rst_core_n`` and ``rst_fabric_n`` each for 4 cycles of ``clk_core`` and 4 of
+  ``clk_fabric``.
+- ``trst_n`` for 2 cycles of ``tck`` and 4 of ``clk_core``.
+
+``rst_core_n`` and ``rst_fabric_n`` are released through two-flop synchronizers of their own
+domain, so their release needs no timing against the clock. ``trst_n`` acts on the TAP
+directly, and its release is timed against ``tck`` within the TAP budget above.
+
+At power-up we start the clocks, hold all three resets low for those lengths and release them
+in any order. The slave answers ERROR to a transfer whose address phase comes less than 3
+``clk_core`` plus 2 ``clk_fabric`` cycles after ``rst_core_n`` rises, and takes a new transfer at
+most 6 ``clk_fabric`` cycles after ``rst_fabric_n`` rises. A BIST start from the TAP while the
+core is in reset is dropped. What a reset of one domain alone does is given in the
+specification's section Clocks and resets.
+
+``test_mode`` must be 0 in functional operation. At 1 it bypasses the reset synchronizers, so
+that the reset pins reach the flops directly and the tester controls every reset.
 
 Scan
 ----
 
-The block has 8 chains: 7 on ``clk_core`` of 1,040 or 1,041 flops and one on ``clk_fabric``
-of 98 flops (run 5). ``scan_en`` opens every clock gate and disables every SRAM, and
-``test_mode`` bypasses the reset synchronizers. The TAP's flops are not on a chain.
+Every flop on ``clk_core`` and ``clk_fabric`` is on one of eight chains, except the spare flops.
+The TAP's flops on ``tck`` are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
+chains are ordered by placement and cut to equal length within each clock, and the table comes
+from the flow's chain report of run 10.
 
-Hand-off views
---------------
+.. include:: tables/scan_chains.rst
 
-``make views`` builds the views from the routed database into ``build/flow/views/``:
+To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, keeps ``rst_core_n`` and
+``rst_fabric_n`` high and ``trst_n`` low, and drives ``clk_core`` and ``clk_fabric`` at 20 MHz
+(50 ns). All eight chains then shift side by side. ``scan_en`` opens every clock gate and
+disables every SRAM macro. The gate-level check (``make scan-flush``) shifts through every
+chain of the final netlist, and on run 10 every chain delivered its pattern after exactly its
+length.
+
+No order file is written yet. The order of the flops in a chain is held only by the final
+netlist (``final.v``), where each flop's scan input is driven by the flop before it, and the
+chain report names the first and the last flop of each chain. A file that lists every chain's
+flops in shift order is still needed for the tester. Capture has not been simulated either,
+since the gate-level check only shifts.
+
+Memory BIST
+-----------
+
+The BIST tests all 13 macros at full core speed through their BIST ports, with March C- on two
+backgrounds and one pass of LFSR data. It can be started from the TAP or from the host, only
+while ``IDLE`` is set, and two starts in the same core cycle make one run. A run takes 11,275
+``clk_core`` cycles, about 94 us at 120 MHz. ``s_axis_tready`` stays low meanwhile. A run destroys
+the tables and clears ``TABLES_VALID``, so the host must reload the phasor and loop tables and
+set ``TABLES_VALID`` again before ``RUN``.
+
+From the TAP:
+
+1. Load MBIST_START (instruction 1000), shift a 1 into its one-bit register and pass
+   Update-DR. The request crosses to the core by a handshake.
+2. Load MBIST_RESULT (1001) and read its 20 bits, which capture ``BIST_STATUS[19:0]``, until
+   ``DONE`` is set.
+
+From the host, write 1 to ``START`` of ``BIST_CTRL`` (0x0038) and read ``BIST_STATUS`` (0x003C)
+until ``DONE`` is set, or enable ``BIST_DONE`` in ``IRQ_ENABLE`` and wait for ``ahb_irq``. A start
+outside ``IDLE`` gets ERROR.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout with metal fill
-     - ``fringe_tracker.gds``
-   * - abstract, without the keep-out's obstructions
-     - ``fringe_tracker.lef``
-   * - Liberty at slow, typical and fast
-     - ``fringe_tracker_slow.lib``, ``fringe_tracker_typ.lib``, ``fringe_tracker_fast.lib``
-   * - netlist
-     - ``fringe_tracker.v``
-   * - parasitics
-     - ``fringe_tracker_slow.spef`` and the same extraction for the other corners
-   * - constraints
-     - ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc``, ``fringe_tracker_shift.sdc``
+   * - bits of the result
+     - meaning
+   * - [12:0] ``FAIL``
+     - one bit a macro: 2b + u for accumulator bank b, buffer u, then 8 to 11 for the phasor
+       macros and 12 for the loop table
+   * - [16] ``BUSY``
+     - a run is in progress
+   * - [17] ``DONE``
+     - the last run has ended
+   * - [18] ``PASS``
+     - ``DONE`` with no ``FAIL`` bit
+   * - [19] ``TAP_REFUSED``
+     - a TAP start was refused, because the block was not idle or a run was in progress
 
-Each Liberty view is written in a session with its own corner alone, from ports with loads and
-no driving cell. Views are not committed, because ``make views`` rebuilds them from the
-sources.
+The other instructions, IDCODE (0x1F7A0001, manufacturer field still zero) and the register
+lengths are in the interface's section TAP. On the final netlist of run 10, ``make gate-mbist``
+started a run from the TAP and read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the
+start, a figure that holds the start handshake and the check's own polling every 1,000 cycles.
 
-On run 10 the block draws 40.7 mW at the typical corner in the sustained workload, and its
-static drop is 0.77% on VDD and 0.22% on VSS from the twelve pins. At 1.25 times that power
-the block's drop is 0.96%, so the chip's straps and bumps may add at most 1.04% to stay within
-2%.
+TAP output and boundary register
+--------------------------------
 
-TopMetal2 is left empty over the whole block, fill included. The kit's global TopMetal2
-density rule (25%) must be met at chip level by the chip's straps and fill over the block.
+``tdo`` and ``tdo_oe`` change on the falling edge of ``tck``, and ``tdo_oe`` is high in Shift-DR
+and Shift-IR. The block keeps them valid within 5 ns of the falling edge at the slow corner,
+which leaves the chip 20 ns of the half period for its routing, output pad, board and the
+receiver's setup. On run 10, ``make check-tdo`` finds ``tdo`` valid 1.204 ns and ``tdo_oe``
+1.242 ns after the falling edge, clock tree and a 10 fF load included.
+
+The boundary register is the chip's, in its pad ring, driven by ``bsr_mode``, ``bsr_capture``,
+``bsr_shift`` and ``bsr_update``. The pad ring's serial output returns on ``bsr_tdo``, which the
+block takes into one more cell on the rising edge of ``tck`` in Shift-DR before ``tdo``. Seen from
+TDI to TDO the boundary register is therefore one cell longer than the pad ring's chain. The
+extra cell is the last before TDO and captures 0, and the chip's BSDL must count it. The cell
+is there because the 25 ns budget of ``bsr_tdo`` ends at the falling edge where ``tdo`` is
+launched, so ``bsr_tdo`` is taken on the next rising edge instead.
+The timing of the control outputs is given in the interface's section TAP.
+
+TopMetal2 density
+-----------------
+
+The kit's rule TM2.c asks for at least 25% TopMetal2 over the die. The block draws and fills
+nothing on TopMetal2, because that layer is the chip's, so by itself it has 0% and fails the
+rule. The block's sign-off cannot judge the rule for that reason, and the item stays open on its
+list. The rule must be met at chip level, by the chip's straps and the chip's TopMetal2 fill
+over the block.
+
+Power
+-----
+
+On run 10 the block draws 40.7 mW at the typical corner (1.20 V, 25 C) in the sustained
+workload. Sign-off takes the activity of the bench's workload run (case ``workload_baseline``,
+919 us at 120 MHz) from a simulation without cell delays, so glitch power is left out.
+
+.. include:: tables/power.rst
+
+The figures of run 10 stand until sign-off has been run on a later layout.
+
+Hand-off views
+--------------
+
+``make views`` writes the layout with metal fill, the abstract LEF without the keep-out's
+obstructions, Liberty views at the slow, typical and fast corners, the netlist, the parasitics
+and the constraints of the ``func``, ``mbist`` and ``shift`` modes into the flow's ``views``
+folder. The Liberty views hold the block's own delays from ports without a driving cell. The
+views are not committed, because ``make views`` rebuilds them from the sources.
