@@ -151,6 +151,15 @@ task automatic test_workload();
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE frame_cycles %0d", shortest_frame);
     $display("FIGURE latency_cycles %0d", latency);
+
+    // Power window
+    // Accumulation and a sweep both run from the first sweep's start, at most 8 cycles
+    // after the first accepted frame end, until the last accepted frame end. Frame ends
+    // are kept in cycles, so they are timed back from a core edge, at which core_cycle
+    // has not yet counted that edge.
+    @(posedge clk_core);
+    $display("FIGURE sustained_from_ns %0.3f", $realtime - (core_cycle - tracker.end_cycle[0] - 8) * core_period);
+    $display("FIGURE sustained_to_ns %0.3f", $realtime - (core_cycle - tracker.end_cycle[$]) * core_period);
 endtask
 
 // FRINGE TEST
