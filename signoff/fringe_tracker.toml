@@ -31,6 +31,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# POWER
+# Activity is counted only while accumulation runs at full rate under a running sweep,
+# between the two times that the workload run prints. The whole run would average in
+# the resets, the table loads and the readout.
+
+[power]
+workload = "test=workload,case=workload_baseline"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 # STRUCTURE
 
 [[allow]]
