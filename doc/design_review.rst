@@ -207,3 +207,15 @@ so.
      - The BIST wins, and a write that sets ``RUN`` in that cycle or during the
        BIST gets ERROR.
      - ``+test=access``
+   * - L3
+     - The workload run lasts 919,098 ns, and accumulation runs at full rate
+       under a running sweep for 255,923 ns of it. Power was averaged over the
+       whole run, resets, table loads and readout included, and gave 40.72 mW
+       and 0.77% on VDD for a sustained workload that draws 74.55 mW.
+     - moderate
+     - The workload run prints the span from the first sweep's start to the
+       last accepted frame end (``FIGURE sustained_from_ns`` and
+       ``sustained_to_ns``), and sign-off takes its activity from that span.
+     - ``signoff run --only power,ir`` on run 10's routed design at commit
+       82b2b2f (74.55 mW, 18.72 mW of it in the macros, 1.13% on VDD, 0.42%
+       on VSS)
