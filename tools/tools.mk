@@ -4,6 +4,7 @@
 SYNTH    := gatesyn
 PNR      := laypnr
 OPENROAD := openroad
+FLOW_EXTRACTOR := $(OPENROAD)
 EQCHECK  := eqcheck
 SIGNOFF  := signoff
 SIM      := poppy
