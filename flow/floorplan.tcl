@@ -20,10 +20,10 @@ proc note {text} {
 }
 
 # OUTLINE
-# Core = macros with their halos + the keep-out + the cells at the target utilization. The die
-# adds a small margin and has the target aspect ratio. Its width is a multiple of 18 sites, so
-# that the supply columns at a sixth, a half and five sixths of it fall on the grid of the
-# TopMetal1 straps, and the core's height is a whole number of rows.
+# The die is fixed. Its width is a multiple of 18 sites, so that the supply columns at a sixth,
+# a half and five sixths of it fall on the grid of the TopMetal1 straps, and the core between
+# one row at the bottom and the top is a whole number of rows. The report compares it with the
+# area that the netlist needs at the target utilization.
 set cell_area 0.0
 set macro_area 0.0
 set macro_count 0
@@ -49,19 +49,21 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site_master getWidth]]
 set row_height [um [$site_master getHeight]]
-set width_step [expr {18 * $site_width}]
-set die_width [expr {ceil((sqrt($core_area * $aspect_ratio) + 2 * $core_margin) / $width_step) * $width_step}]
 set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {ceil($die_width / $aspect_ratio / $row_height - 2) * $row_height}]
-set die_height [expr {$core_height + 2 * $row_height}]
+set core_height [expr {$die_height - 2 * $row_height}]
+set width_steps [expr {$die_width / (18 * $site_width)}]
+set rows [expr {$core_height / $row_height}]
+if {abs($width_steps - round($width_steps)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "die $die_width x $die_height um is off the grid of 18 sites and whole rows"
+}
 
 note "cell area         [format %.0f $cell_area] um2 (synthesized netlist)"
 note "cells at [format %.0f [expr {$core_utilization * 100}]]%     [format %.0f [expr {$cell_area / $core_utilization}]] um2"
 note "macros with halos [format %.0f $macro_area] um2 ($macro_count macros, [format %.0f $macro_halo] um halo)"
 note "keep-out          [format %.0f $keepout_area] um2"
-note "core area         [format %.0f $core_area] um2 needed, sqrt(area x $aspect_ratio) = [format %.1f [expr {sqrt($core_area * $aspect_ratio)}]] um wide"
+note "core area         [format %.0f $core_area] um2 needed at the target utilization"
 note "core              [format %.2f $core_width] x [format %.2f $core_height] um = [format %.0f [expr {$core_width * $core_height}]] um2"
-note "die               [format %.2f $die_width] x [format %.2f $die_height] um (margins $core_margin and $row_height um), aspect [format %.3f [expr {$die_width / $die_height}]]"
+note "die               [format %.2f $die_width] x [format %.2f $die_height] um = [format %.0f [expr {$die_width * $die_height}]] um2 (fixed), aspect [format %.3f [expr {$die_width / $die_height}]]"
 note "utilization       [format %.1f [expr {100 * $cell_area / ($core_width * $core_height - $macro_area - $keepout_area)}]]% of the core left by macros, halos and keep-out"
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" -site $site \
@@ -126,7 +128,7 @@ foreach inst $accumulator_macros {
     set bank [name_index [$inst getName] g_bank]
     set upper [string match *u_buffer1* [$inst getName]]
     set column [expr {$bank % 2}]
-    set x [snap_up [expr {$core_x0 + $column * ($accumulator_width + 2 * $macro_halo)}] $site_width $core_x0]
+    set x [snap_up [expr {$core_x0 + $macro_edge_gap + $column * ($accumulator_width + $macro_column_gap)}] $site_width $core_x0]
     if {$bank < 2} {
         set y [expr {$core_y0 + $upper * $accumulator_pitch}]
     } else {
@@ -136,7 +138,7 @@ foreach inst $accumulator_macros {
 }
 set south_top [expr {$core_y0 + $accumulator_pitch + $accumulator_height}]
 set north_bottom [expr {$north_upper_y - $accumulator_pitch}]
-set accumulator_east [expr {$core_x0 + [snap_up [expr {$accumulator_width + 2 * $macro_halo}] $site_width] + $accumulator_width}]
+set accumulator_east [expr {[snap_up [expr {$core_x0 + $macro_edge_gap + $accumulator_width + $macro_column_gap}] $site_width $core_x0] + $accumulator_width}]
 note "accumulator rows  [format %.2f [expr {$accumulator_east - $core_x0}]] x [format %.2f [expr {$south_top - $core_y0}]] um each,\
     channel [format %.2f [expr {$accumulator_pitch - $accumulator_height}]] um"
 
@@ -150,7 +152,7 @@ if {[llength $phasor_macros] != 4} {
     error "expected 4 phasor macros, found [llength $phasor_macros]"
 }
 set per_lane [expr {4 / [llength [lsort -unique [lmap inst $phasor_macros { name_index [$inst getName] g_lane }]]]}]
-set group_width [expr {2 * $phasor_width + 2 * $macro_halo}]
+set group_width [expr {2 * $phasor_width + $macro_column_gap}]
 set group_x [snap_down [expr {($core_x0 + $core_x1 - $group_width) / 2}] $site_width $core_x0]
 set band_middle [expr {($south_top + $north_bottom) / 2}]
 set phasor_y [snap_down [expr {$band_middle - ($phasor_pitch + $phasor_height) / 2}] $row_height $core_y0]
@@ -158,7 +160,7 @@ foreach inst $phasor_macros {
     set index [expr {[name_index [$inst getName] g_lane] * $per_lane + [name_index [$inst getName] g_phasor]}]
     set pair [expr {$index / 2}]
     set upper [expr {$index % 2}]
-    set x [snap_up [expr {$group_x + $pair * ($phasor_width + 2 * $macro_halo)}] $site_width $core_x0]
+    set x [snap_up [expr {$group_x + $pair * ($phasor_width + $macro_column_gap)}] $site_width $core_x0]
     set y [expr {$phasor_y + $upper * $phasor_pitch}]
     place $inst $x $y [lindex [dict get $pair_orientations $pair] $upper]
 }

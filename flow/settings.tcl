@@ -6,9 +6,17 @@ set loop_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_masters [list $accumulator_master $phasor_master $loop_master]
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze: 1.4 to 1, at 52% of the core that macros, halos and the
+# keep-out leave for the frozen netlist's synthesized cells.
+set die_width 1866.24
+set die_height 1334.34
 set core_utilization 0.52
 set aspect_ratio 1.4
 set macro_halo 10.0
+# Vertical routes out of the accumulator channels pass between the macro columns and west of
+# the banks. Narrower gaps overflowed the global route across their whole width (run 11).
+set macro_column_gap 80.0
+set macro_edge_gap 30.0
 set macro_channel 80.0
 set keepout_size 120.0
 # Rails and their vias at the core's edge stay inside the die: this margin at the sides,
