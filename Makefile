@@ -67,6 +67,8 @@ FAST_MACRO_LIBS := $(call macro_lib,fast_1p32V_m55C)
 TYP_CELL_LIB    := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
 TYP_MACRO_LIBS  := $(call macro_lib,typ_1p20V_25C)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The timing model's constraints serve the views alone.
+LAYOUT_CONSTRAINTS := $(filter-out constraints/model.sdc,$(CONSTRAINTS))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 include tools/tools.mk
@@ -84,6 +86,7 @@ export FLOW_FAST_CELL_LIB := $(FAST_CELL_LIB)
 export FLOW_FAST_MACRO_LIBS := $(FAST_MACRO_LIBS)
 export FLOW_TYP_CELL_LIB := $(TYP_CELL_LIB)
 export FLOW_TYP_MACRO_LIBS := $(TYP_MACRO_LIBS)
+export FLOW_EXTRACTOR
 
 .PHONY: FORCE
 FORCE:
@@ -108,13 +111,13 @@ define run_stage
 	fi
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(CELL_LIB) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(TOP) $(LANES)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(LAYOUT_CONSTRAINTS) $(CELL_LIB) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(TOP) $(LANES)))
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	$(call run_stage,synth,$(call synth_run,$(SYNTH_DIR)))
 	@cat $(SYNTH_DIR)/reports/cell_count.rpt
 
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)))
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)))
 $(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan,$(call pnr_run,flow/floorplan.tcl))
 	@grep -A12 '^cell area' $(FLOW_BUILD)/reports/floorplan.rpt | grep -v '^macro'
@@ -127,7 +130,7 @@ $(eval $(call stamp,scan,$(FLOW_BUILD)/2_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(
 $(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan
 	$(call run_stage,scan,$(call pnr_run,flow/scan.tcl))
 
-$(eval $(call stamp,global_place,$(FLOW_BUILD)/3_scan.odb flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(eval $(call stamp,global_place,$(FLOW_BUILD)/3_scan.odb flow/global_place.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
 $(FLOW_BUILD)/4_global_place.odb: $(STAMPS)/global_place
 	$(call run_stage,global_place,$(call pnr_run,flow/global_place.tcl))
 
@@ -136,29 +139,33 @@ $(FLOW_BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run_stage,scan_stitch,$(call pnr_run,flow/scan_stitch.tcl))
 	@cat $(FLOW_BUILD)/reports/scan_chains.rpt
 
-$(eval $(call stamp,place,$(FLOW_BUILD)/5_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(eval $(call stamp,place,$(FLOW_BUILD)/5_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
 $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place
 	$(call run_stage,place,$(call pnr_run,flow/place.tcl))
 	@head -n 3 $(FLOW_BUILD)/reports/place_timing.rpt
 
-$(eval $(call stamp,spares,$(FLOW_BUILD)/6_place.odb flow/spares.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(eval $(call stamp,spares,$(FLOW_BUILD)/6_place.odb flow/spares.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
 $(FLOW_BUILD)/7_spares.odb: $(STAMPS)/spares
 	$(call run_stage,spares,$(call pnr_run,flow/spares.tcl))
 	@cat $(FLOW_BUILD)/reports/spares.rpt
 
-$(eval $(call stamp,cts,$(FLOW_BUILD)/7_spares.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK) $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)))
+$(eval $(call stamp,cts,$(FLOW_BUILD)/7_spares.odb flow/cts.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK) $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)))
 $(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts
 	$(call run_stage,cts,$(call pnr_run,flow/cts.tcl))
 	@tail -n 1 $(FLOW_BUILD)/reports/cts.rpt
 
-$(eval $(call stamp,route,$(FLOW_BUILD)/8_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(eval $(call stamp,route,$(FLOW_BUILD)/8_cts.odb flow/route.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
 $(FLOW_BUILD)/10_route.odb: $(STAMPS)/route
 	$(call run_stage,route,$(call pnr_run,flow/route.tcl))
 
-$(eval $(call stamp,eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(eval $(call stamp,eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco
 	$(call run_stage,eco,$(call pnr_run,flow/eco.tcl))
 	@head -n 4 $(FLOW_BUILD)/reports/eco_after.rpt
+
+# The repair stage writes the extraction of the final database for each corner.
+$(foreach corner,slow typ fast,$(FLOW_BUILD)/final_$(corner).spef): $(FLOW_BUILD)/final.odb
+	@test -f $@ || { echo "no $@: run the repair stage again"; exit 1; }
 
 # GDS: the final DEF streamed with the cells' layouts, then metal fill laid into its top cell.
 KLAYOUT     := klayout
@@ -246,6 +253,19 @@ $(FLOW_BUILD)/reports/timing_$(1).rpt: $(STAMPS)/timing_$(1)
 	@head -n 2 $$@
 endef
 $(foreach mode,$(MODES),$(eval $(call timing_mode,$(mode))))
+
+# Final timing in each mode at the slow and the fast corner, one session each.
+CORNERS := slow fast
+define final_timing
+$$(eval $$(call stamp,final_timing_$(1)_$(2),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_$(2).spef flow/final_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(FLOW_BUILD)/reports/final_timing_$(1)_$(2).rpt: $(STAMPS)/final_timing_$(1)_$(2)
+	$$(call run_stage,final_timing_$(1)_$(2),FLOW_MODE=$(1) FLOW_CORNER=$(2) $$(call pnr_run,flow/final_timing.tcl))
+	@head -n 1 $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call final_timing,$(mode),$(corner)))))
+
+.PHONY: final-timing
+final-timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_BUILD)/reports/final_timing_$(mode)_$(corner).rpt))
 
 $(eval $(call stamp,picture,$(FLOW_BUILD)/6_place.odb flow/picture.tcl))
 $(FLOW_BUILD)/6_place.png: $(STAMPS)/picture

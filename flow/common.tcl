@@ -33,6 +33,7 @@ proc load_stage {name} {
 
 # From the clock tree on, repair sees the slow and the fast corner in one session.
 proc load_stage_corners {name} {
+    set ::session_corners {slow fast}
     define_corners slow fast
     foreach lib [concat [list $::cell_lib] $::macro_libs] {
         read_liberty -corner slow $lib
@@ -246,8 +247,59 @@ proc check_grid {{stage placed}} {
 }
 
 # TIMING
-proc set_layer_parasitics {} {
-    source $::env(FLOW_PLATFORM)/setRC.tcl
+# The platform's layer and wire RC, with the capacitance scaled for each corner of the session.
+# A session of one corner holds the slow libraries unless it names another.
+proc set_layer_parasitics {{corner slow}} {
+    set corners [expr {[info exists ::session_corners] ? $::session_corners : {}}]
+    foreach line [split [read_text $::env(FLOW_PLATFORM)/setRC.tcl] \n] {
+        if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
+        if {[llength $corners]} {
+            foreach name $corners {
+                {*}[scaled_rc $line $name] -corner $name
+            }
+        } else {
+            {*}[scaled_rc $line $corner]
+        }
+    }
+}
+
+proc scaled_rc {line corner} {
+    set words [string trim $line]
+    set at [lsearch -exact $words -capacitance]
+    if {$at >= 0} {
+        incr at
+        lset words $at [expr {[lindex $words $at] * [dict get $::corner_capacitance_scale $corner]}]
+    }
+    return $words
+}
+
+# EXTRACTION
+# The router's own extraction reads 7 to 22% more capacitance on the clock nets than sign-off's
+# (run 11), so OpenROAD extracts a DEF of the session with sign-off's engine and the platform's
+# rules. The result is written as NAME.spef, with a copy for each corner whose capacitance unit
+# is scaled as above; each corner of the session reads its own copy.
+proc extract_corners {name} {
+    write_def $::build/$name.def
+    set ::env(FLOW_EXTRACT_DEF) $::build/$name.def
+    set ::env(FLOW_EXTRACT_SPEF) $::build/$name.spef
+    exec $::env(FLOW_EXTRACTOR) -exit -no_init [file join $::flow_dir extract.tcl] >& $::build/logs/extract_$name.log
+    set text [read_text $::build/$name.spef]
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$name.spef has no capacitance unit of 1 PF"
+    }
+    dict for {corner scale} $::corner_capacitance_scale {
+        set channel [open $::build/${name}_$corner.spef w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $channel
+    }
+    unset text
+    if {[info exists ::session_corners] && [llength $::session_corners]} {
+        foreach corner $::session_corners {
+            read_spef -corner $corner $::build/${name}_$corner.spef
+        }
+    } else {
+        read_spef $::build/${name}_slow.spef
+    }
 }
 
 # SCAN

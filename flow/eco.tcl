@@ -6,12 +6,6 @@ set_layer_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-proc extract {name} {
-    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-    write_spef $::build/$name.spef
-    read_spef $::build/$name.spef
-}
-
 proc report_timing_to {file} {
     report_worst_slack -max -digits 3 > $file
     report_tns -max -digits 3 >> $file
@@ -24,7 +18,7 @@ proc report_timing_to {file} {
 }
 
 # ROUTED TIMING
-extract 10_route
+extract_corners 10_route
 report_timing_to $build/reports/eco_before.rpt
 puts [read_text $build/reports/eco_before.rpt]
 
@@ -45,7 +39,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -bridge_antennas -verbose 1
     if {$round < $eco_rounds} {
-        extract eco_$round
+        extract_corners eco_$round
     }
 }
 check_antennas -report_file $build/reports/eco_antenna.rpt
@@ -60,7 +54,7 @@ check_macros
 check_constrained $build/reports/eco_check_setup.rpt
 
 # FINAL TIMING
-extract final
+extract_corners final
 report_timing_to $build/reports/eco_after.rpt
 report_check_types -violators > $build/reports/eco_limits.rpt
 report_design_area >> $build/reports/eco_after.rpt

@@ -73,6 +73,11 @@ set synchronizer_first_stages {*.stage1*}
 set scan_max_imbalance 1
 set scan_enable_max_fanout 8
 
+# PARASITICS
+# Sign-off extracts once and scales the wire capacitance for its max and min RC corners. Every
+# stage estimates and extracts with the same factors, so that repair aims at sign-off's slack.
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # PLACEMENT
 set place_density 0.62
 # Delay cells stay free for hold repair.

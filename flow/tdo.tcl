@@ -4,7 +4,7 @@ load_stage final
 # TDO and its enable change on the falling edge of TCK. The chip needs them valid within a
 # fixed time of that edge at the slow corner, clock tree and output load included.
 read_tree_constraints constraints/func.sdc
-read_spef $build/final.spef
+read_spef $build/final_slow.spef
 
 set limit [expr {[info exists ::env(FLOW_TDO_LIMIT)] ? $::env(FLOW_TDO_LIMIT) : $tdo_valid_limit}]
 set falling_edge [sta::time_sta_ui [lindex [[lindex [get_clocks tck] 0] waveform] 1]]

@@ -13,7 +13,7 @@ set macro_libs [dict get {slow FLOW_MACRO_LIBS typ FLOW_TYP_MACRO_LIBS fast FLOW
 set ::cell_lib $::env($cell_lib)
 set ::macro_libs $::env($macro_libs)
 load_stage final
-set_layer_parasitics
+set_layer_parasitics $corner
 
 # HEADER
 # The writer's own comment lines at the top give way to one line of the project's, which
