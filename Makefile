@@ -21,6 +21,7 @@ help:
 	@echo "make gds              final.gds: streamed DEF, cell layouts and metal fill"
 	@echo "make views            LEF, Liberty by corner, SPEF, SDC by mode, netlist, GDS"
 	@echo "make check-layout     the final DEF against the layout targets"
+	@echo "make check-top-metal  nothing on TopMetal2 or above in the final GDS"
 	@echo "make check-tdo        tdo and tdo_oe valid time after the falling edge of tck"
 	@echo "make scan-flush       shift through every scan chain of the final netlist"
 	@echo "make xcheck           control outputs known after reset, RTL and final netlist"
@@ -247,6 +248,14 @@ check-layout: $(FLOW_BUILD)/final.odb
 	python3 scripts/check_layout.py --floorplan $(FLOW_BUILD)/1_floorplan.def --final $(FLOW_BUILD)/final.def \
 		--settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
+# Nothing of the block on TopMetal2 or above, in the final GDS. The kit's TopMetal2 density rule
+# can only be met at chip level, so this stands in for it at the block.
+CHECK_GDS ?= $(FLOW_BUILD)/final.gds
+
+.PHONY: check-top-metal
+check-top-metal: $(CHECK_GDS)
+	python3 scripts/check_top_metal.py $(CHECK_GDS) --top $(TOP)
+
 check-tdo: $(FLOW_BUILD)/final.odb
 	$(call run_stage,tdo,$(call pnr_run,flow/tdo.tcl))
 	@tail -n 1 $(FLOW_BUILD)/reports/tdo.rpt
@@ -367,7 +376,7 @@ bench-sim:
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	for step in check-layout check-tdo scan-flush xcheck gate-mbist; do \
+	for step in check-layout check-top-metal check-tdo scan-flush xcheck gate-mbist; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
