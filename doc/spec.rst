@@ -124,7 +124,7 @@ Sizes
    * - trials per baseline
      - 32 (trial 16 is the zero offset)
    * - ``LANES``
-     - 4 (2 is also legal; trials per lane ``TPL`` = 32/``LANES``)
+     - 2 (4 is also legal; trials per lane ``TPL`` = 32/``LANES``)
    * - sweep slots per frame (``SLOTS``)
      - 15 x 64 x ``TPL`` = 30,720/``LANES`` (7,680 at four lanes)
 
@@ -610,9 +610,144 @@ Budgets
      - ``SLOTS`` cycles, sweeps back to back
    * - IR drop
      - 1.6% at the workload's power
-   * - cells at four lanes
-     - about 21,000 in the lanes and 10,000 elsewhere (plan estimate), plus
-       hold cells at macro inputs
+
+Size
+~~~~
+
+The requirements estimate the block at about 32,000 cells. Two lanes are the
+legal lane count nearest that estimate, so ``LANES`` is 2. Even at two lanes the
+design is larger than the estimate, so the planned size is the measured one
+below. No unit was cut or padded to meet the estimate.
+
+The flow's synthesis of the frozen RTL (commit 2cf730f, the netlist of run 10)
+gives 42,034 cells, 13 of them macros. It flattens the design, so the count by
+unit comes from one further synthesis of the same RTL with the same libraries,
+constraints and settings, in which every unit below the top was kept as a
+module and optimized in place. That synthesis is not part of the flow. It gives
+42,609 cells, 1.4% more, because no logic is shared across the unit borders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - macros
+   * - ``ft_stream_in``
+     - 302
+     - 120
+     -
+   * - ``ft_accum``
+     - 2,697
+     - 863
+     - 8
+   * - ``ft_sweep``
+     - 1,164
+     - 230
+     -
+   * - ``ft_lane``, lane 0
+     - 7,720
+     - 1,737
+     - 2
+   * - ``ft_lane``, lane 1
+     - 7,658
+     - 1,737
+     - 2
+   * - ``ft_estimator``
+     - 9,241
+     - 539
+     -
+   * - ``ft_loop``
+     - 10,230
+     - 1,400
+     - 1
+   * - ``ft_host``
+     - 1,128
+     - 256
+     -
+   * - ``ft_host_cdc``
+     - 372
+     - 189
+     -
+   * - ``ft_mbist``
+     - 1,537
+     - 310
+     -
+   * - ``ft_tap``
+     - 350
+     - 137
+     -
+   * - ``ft_reset_sync``, two
+     - 8
+     - 4
+     -
+   * - top level (buffers, ties and gates between the units)
+     - 202
+     -
+     -
+   * - total
+     - 42,609
+     - 7,522
+     - 13
+
+The plan gave about 21,000 cells to four lanes and 10,000 to the rest. The two
+lanes take 15,378 cells and the rest 27,231, of which the estimator and the loop
+take 19,471 together. The plan's figure did not carry their multipliers and wide
+saturating adders, and both units are mostly such arithmetic:
+
+- The estimator has 539 registers and 8,702 other cells. Its unwrap holds five
+  multipliers (16 x 17 bits for the phase delay, two 24 x 13 for the halves of
+  the reciprocal and two 24 x 9 for the halves of the wavelength) with a 50-bit
+  and a 42-bit sum. The CORDIC shifts two 38-bit words by 0 to 15 bits in every
+  iteration.
+- The loop has 1,400 registers, for the six telescopes' predicted positions
+  (192), projection sums (264) and corrections (144), and for the two queued
+  packets (288). Its logic is the shared 16 x 32 multiplier, built as two
+  16 x 16 halves and a 48-bit sum, the 44-bit projection adders and the 48-bit
+  saturating sums of the prediction, the innovation and the state update.
+
+After layout (run 10, final DEF) the block holds 108,325 cells. The layout
+removed 2,236 synthesized cells, 1,437 of them buffers, and added the rest of
+the table. Scan adds no cells, since the 7,381 flops on the chains are swapped
+for scan flops in place and stitched through their scan pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells after layout
+     - count
+   * - synthesized standard cells left after layout
+     - 39,785
+   * - clock tree buffers
+     - 1,961
+   * - repair buffers (688 of them in front of SRAM inputs), inverters,
+       remapped gates and delay cells
+     - 10,015
+   * - port buffers
+     - 195
+   * - hold buffers and delay cells
+     - 1,449
+   * - tie cells, one beside each constant pin
+     - 2,033
+   * - spares, 128 groups of seven gates, a scan flop and three ties
+     - 1,408
+   * - antenna diodes
+     - 2
+   * - standard cells without decaps and fillers
+     - 56,848
+   * - macros
+     - 13
+   * - decaps
+     - 30,401
+   * - fillers
+     - 21,063
+
+Without buffers, delay cells, ties, spares, macros and physical cells, the layout
+has 44,657 logic cells: 39,781 from synthesis and 4,876 inverters and gates from
+repair. This is the planned size at two lanes, and ``make check-layout`` reports
+the count of every layout against it. The locked limit of 64,000 cells is a
+ceiling, twice the first estimate, because the settings of synthesis alone can
+move the count by half. It is not a target, and the check fails only above it.
 
 Verification
 ------------

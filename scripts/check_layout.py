@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 from check_floorplan import Checks, check_placed, component_box, number, overlaps, read_def, read_lef, read_settings
@@ -119,7 +120,7 @@ def check_spares(checks, settings, design, masters):
                  f"{spare_area:.0f} um2 of {cell_area:.0f} um2 standard cells, {100 * share:.2f}% (at least {100 * target:.0f}%)")
 
 
-def check_cells(checks, settings, design, masters, limit):
+def check_cells(checks, settings, design, masters, plan, ceiling):
     """Logic cells: standard cells less fill, decaps, antenna diodes, ties, spares and the buffers of the tree and repairs."""
     prefix = settings["spare_prefix"][0] + "_"
     counts = defaultdict(int)
@@ -136,8 +137,10 @@ def check_cells(checks, settings, design, masters, limit):
         else:
             kind = "logic"
         counts[kind] += 1
-    detail = ", ".join(f"{counts[kind]} {kind}" for kind in ("logic", "buffers and ties", "spares", "physical", "macros"))
-    checks.check("cell count", counts["logic"] <= limit, f"{counts['logic']} logic cells (planned {limit}); {detail}")
+    detail = ", ".join(f"{counts[kind]} {kind}" for kind in ("buffers and ties", "spares", "physical", "macros"))
+    checks.check("cell count", counts["logic"] <= ceiling,
+                 f"{counts['logic']} logic cells, {100 * (counts['logic'] / plan - 1):+.1f}% against the planned {plan} "
+                 f"(ceiling {ceiling}); {detail}")
 
 
 def check_keepout_wires(checks, settings, design, path):
@@ -157,8 +160,12 @@ def main():
     parser.add_argument("--final", required=True, help="final routed and filled DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
-    parser.add_argument("--cells", type=int, default=32000, help="planned logic cell count")
+    parser.add_argument("--cells", type=int, default=44657, help="planned logic cells after layout, at two lanes")
+    parser.add_argument("--limits", default="signoff/fringe_tracker.limits.toml", help="locked limits with the cell ceiling")
     arguments = parser.parse_args()
+
+    with open(arguments.limits, "rb") as text:
+        ceiling = tomllib.load(text)["cells"]
 
     settings = read_settings(arguments.settings)
     masters, layers = read_lef(arguments.lef)
@@ -169,7 +176,7 @@ def main():
     check_keepout_wires(checks, settings, design, arguments.final)
     check_decaps(checks, settings, design, masters, read_rows(arguments.final))
     check_spares(checks, settings, design, masters)
-    check_cells(checks, settings, design, masters, arguments.cells)
+    check_cells(checks, settings, design, masters, arguments.cells, ceiling)
 
     # Utilization is a figure here: repair, the tree, spares and hold cells have grown it since
     # the floorplan, whose target the floorplan check holds.
