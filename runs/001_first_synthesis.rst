@@ -1,7 +1,7 @@
 First synthesis and the lane count
 ==================================
 
-We synthesized the complete RTL at the slow corner with both legal lane counts, using the
+The complete RTL was synthesized at the slow corner with both legal lane counts, by the
 project's synthesis script with registers kept by name and clock gates inferred
 (``make synth LANES=4`` and ``make synth LANES=2``, commit cadb290).
 
@@ -36,9 +36,9 @@ elsewhere. Most of the difference is in the estimator (about 8,700 cells) and th
 8,500), whose multipliers and wide saturating adders the plan's figure did not carry.
 
 The planned size is about 32,000 cells. Two lanes come nearest to it, so ``LANES`` is 2. The
-design is still about 26% over the plan at two lanes, and we record that as an open figure
-rather than cut a unit. The shortest sustained frame becomes 15,360 cycles (16 dumps), and the
-latency limit 15,360 + 256 cycles.
+design is still about 26% over the plan at two lanes. That is recorded as an open figure, and
+no unit is cut to meet the plan. The shortest sustained frame becomes 15,360 cycles (16 dumps),
+and the latency limit 15,360 + 256 cycles.
 
 The plan expected that two lanes would shrink the outline so far that the loop macro no longer
 fits in the east third. With the real cell area the two-lane core is 1,861 x 1,327 um, so the

@@ -3,7 +3,7 @@ First routed layout and first whole sign-off
 
 The first pass through clock tree, spares, decaps, global and detailed routing, antenna
 repair and the scripted ECO stage (run 6) gave a routed database with no router violations,
-and we ran the whole sign-off on it (``signoff run signoff/fringe_tracker.toml``). Nineteen
+and the whole sign-off ran on it (``signoff run signoff/fringe_tracker.toml``). Nineteen
 checks passed and eleven failed.
 
 .. list-table::

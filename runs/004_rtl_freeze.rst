@@ -17,5 +17,5 @@ What the freeze rests on:
 - The gate-level scan flush, the unknown-output check and the BIST on the routed netlist pass.
 
 Not settled by the freeze: the size. The design is over the planned 32,000 cells (40,225 logic
-cells synthesized at two lanes), mostly in the estimator and the loop, and we leave it so rather
-than cut a unit.
+cells synthesized at two lanes), mostly in the estimator and the loop, and it is left so rather
+than a unit being cut.

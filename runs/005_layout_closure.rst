@@ -52,5 +52,5 @@ Metal fill now reaches 37 to 39% on Metal2 to Metal5 and 30% on TopMetal1 over t
 an earlier stream. TopMetal2 stays empty, since the requirements reserve it for the chip, so its
 density rule fails at the block. A check of the fill alone still found 297 (Metal2) and 58
 (Metal3) places where two fill pieces are closer than 0.42 um, and 751 and 522 pieces narrower
-than 1 um. We took these for rules that the kit's KLayout deck does not check, which the whole
+than 1 um. These were taken for rules that the kit's KLayout deck does not check, which the whole
 sign-off (record "Whole sign-off of the closed layout") proved wrong. They are fixed there.

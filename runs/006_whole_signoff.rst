@@ -1,7 +1,7 @@
 Whole sign-off of the closed layout
 ===================================
 
-We ran the whole sign-off twice on run 9's routed database: first on its GDS as it was (run 9),
+The whole sign-off ran twice on run 9's routed database: first on its GDS as it was (run 9),
 then on the GDS with the fill clean-up below (run 10). The database itself did not change
 between them. Rebuilding it from a clean checkout gave the same ``final.odb`` and
 ``final.def`` bit for bit, and the router gave the same result at 8 and at 12 threads.
@@ -50,7 +50,7 @@ dropped. That took about 700 pieces off Metal2 and 400 off Metal3.
      - unchanged
      - 27.50%
 
-The densities were measured with our own KLayout script on the final GDS. The kit asks for 35%
+The densities were measured on the final GDS with a separate KLayout script. The kit asks for 35%
 globally and 25% in every window. A ``drc``-only run on run 10's GDS then failed TM2.c alone.
 
 TopMetal2
