@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below came with a failing case worked
 through by hand. A second reading of the plan and the requirements later added
-findings S1 to S6. Every row names the testbench run (``tb/``, by its plusargs)
+findings S1 to S6, and the layout runs and the whole sign-off added L1 and L2. Every row names the testbench run (``tb/``, by its plusargs)
 or the flow run that covers it. Where that run does not exist yet, the row says
 so.
 
@@ -207,3 +207,25 @@ so.
      - The BIST wins, and a write that sets ``RUN`` in that cycle or during the
        BIST gets ERROR.
      - ``+test=access``
+   * - L1
+     - The locked limits turn on the kit's density rules, and TM2.c asks for
+       25% TopMetal2 over the die. The requirements give TopMetal2 to the chip,
+       so the block has 0% there, and run 10's whole sign-off ends open on that
+       rule alone.
+     - moderate
+     - The open item of TM2.c is a ``tool:`` row with that reason, and the
+       rule is met at chip level. The project's check of the final GDS stands
+       in and fails on any shape on TopVia2, TopMetal2 or a layer above.
+     - ``make check-top-metal`` on run 10's GDS (pass) and on a copy with one
+       TopMetal2 box (fail), also a step of ``make signoff``
+   * - L2
+     - The requirements estimate 32,000 cells. At two lanes synthesis gives
+       42,034, the estimator and the loop 19,471 of them, and the layout check
+       failed every layout against the estimate.
+     - moderate
+     - The specification gives the planned size at two lanes as measured, by
+       unit and after layout by kind, with the reason. The check reports the
+       count against that plan and fails only above the locked ceiling of
+       64,000 cells.
+     - ``make check-layout`` on run 10's final DEF (44,657 logic cells, +0.0%
+       against the plan)
