@@ -270,6 +270,15 @@ layout-picture: $(FLOW_BUILD)/final.odb
 
 # CHECKS
 
+# Picture of the global route's congestion from the route guides, with the router's figures by
+# layer and the overflowing gcell edges. It reads what is built and starts no stage. It stands
+# below the CHECKS mark because the lines from FLOW to CHECKS give the views their commit.
+.PHONY: congestion-picture
+congestion-picture:
+	python3 scripts/congestion_map.py --guide $(FLOW_BUILD)/reports/route.guide --def $(FLOW_BUILD)/final.def \
+		--lef $(MACRO_LEFS) --congestion $(FLOW_BUILD)/reports/congestion.rpt --log $(LOGS)/route.log \
+		--png $(FLOW_BUILD)/reports/congestion.png --report $(FLOW_BUILD)/reports/congestion_layers.rpt
+
 .PHONY: check-floorplan print-lefs
 check-floorplan: $(FLOW_BUILD)/6_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/1_floorplan.def --placed $(FLOW_BUILD)/6_place.def \
