@@ -35,6 +35,13 @@ help:
 	@echo "make bench-sim        the bench's runs in the four-state simulator"
 	@echo "make ci               every check that CI runs, counted"
 	@echo "make signoff          GDS, views, own checks and the whole sign-off run"
+	@echo "make final-timing     final timing of each mode at slow and fast, as sign-off times it"
+	@echo "make congestion-picture  PNG and layer figures of the final global route"
+	@echo "make refresh-views    copy the built views into views/"
+	@echo "make check-views      the committed views read as the top reads them"
+	@echo "make view-sums        size and SHA-256 of every built view"
+	@echo "make check-top-metal  no shape on TopMetal2 or above in the final GDS"
+	@echo "make notes-tables     the integration notes' tables from the last run"
 	@echo "Variables: LANES (2 or 4), THREADS, RTL_FILES"
 
 # FLOW
@@ -156,8 +163,13 @@ $(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts
 	@tail -n 1 $(FLOW_BUILD)/reports/cts.rpt
 
 $(eval $(call stamp,route,$(FLOW_BUILD)/8_cts.odb flow/route.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
-$(FLOW_BUILD)/10_route.odb: $(STAMPS)/route
+$(FLOW_BUILD)/9_global_route.odb: $(STAMPS)/route
 	$(call run_stage,route,$(call pnr_run,flow/route.tcl))
+
+$(eval $(call stamp,detail_route,$(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
+$(FLOW_BUILD)/10_route.odb: $(STAMPS)/detail_route
+	$(call run_stage,detail_route,$(call pnr_run,flow/detail_route.tcl))
+	@grep -A9 'Final congestion report' $(LOGS)/detail_route.log | tail -n 8
 
 $(eval $(call stamp,eco,$(FLOW_BUILD)/10_route.odb flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
 $(FLOW_BUILD)/final.odb: $(STAMPS)/eco
@@ -297,7 +309,7 @@ layout-picture: $(FLOW_BUILD)/final.odb
 .PHONY: congestion-picture
 congestion-picture:
 	python3 scripts/congestion_map.py --guide $(FLOW_BUILD)/reports/route.guide --def $(FLOW_BUILD)/final.def \
-		--lef $(MACRO_LEFS) --congestion $(FLOW_BUILD)/reports/congestion.rpt --log $(LOGS)/route.log \
+		--lef $(MACRO_LEFS) --congestion $(FLOW_BUILD)/reports/congestion.rpt --log $(LOGS)/detail_route.log \
 		--png $(FLOW_BUILD)/reports/congestion.png --report $(FLOW_BUILD)/reports/congestion_layers.rpt
 
 .PHONY: check-floorplan print-lefs
@@ -548,19 +560,20 @@ bench-sim:
 
 # SIGN-OFF
 # Everything from a clean checkout to the filled GDS and the views, the project's own checks, and
-# the whole sign-off run. Its failures are the open items in signoff/pending.
+# the whole sign-off run. Its failures are the open items in signoff/pending. SIGNOFF_ARGS passes
+# options to the whole run, such as --record.
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	for step in check-layout check-top-metal check-tdo scan-flush xcheck gate-mbist; do \
+	for step in final-timing check-layout check-top-metal check-tdo check-views scan-flush xcheck gate-mbist; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	exit $$status
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS := model-check function bench-sim place equivalence early check-floorplan scan-flush xcheck gate-mbist
+CI_STEPS := model-check function bench-sim check-views place equivalence early check-floorplan scan-flush xcheck gate-mbist
 
 .PHONY: ci
 ci:

@@ -93,7 +93,7 @@ estimate_parasitics -placement
 foreach {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/congestion_placed.rpt -verbose
 estimate_parasitics -global_routing
 
 set timing $build/reports/global_route_timing.rpt
@@ -128,22 +128,5 @@ check_antennas -report_file $build/reports/antenna_global_route.rpt
 place_decaps $decap_cells DECAP_
 connect_supplies
 check_placement -verbose
+
 save_stage 9_global_route
-
-# DETAILED ROUTE
-# Antennas that remain are cured by metal bridges alone, so that no cell changes after this.
-detailed_route -output_drc $build/reports/route_drc.rpt -bridge_antennas -verbose 1
-check_antennas -report_file $build/reports/antenna.rpt
-
-# FILL
-filler_placement -prefix FILLER_ $fill_cells
-connect_supplies
-check_placement -verbose
-
-# CHECKS
-check_grid
-check_macros
-check_constrained $build/reports/route_check_setup.rpt
-
-save_stage 10_route
-write_def $build/10_route.def
