@@ -103,18 +103,18 @@ def microns(text):
 
 
 def read_integration(path):
-    """Die, keep-out, the block's layers and its supply pins from the integration notes."""
+    """Die, keep-out, the block's layers and its supply pins from the integration notes and
+    their generated pin table."""
     text = Path(path).read_text()
-    lines = text.splitlines()
     patterns = {
         "die": r"the die is ([\d,.]+) x ([\d,.]+) um",
         "keepout": r"holds a ([\d,.]+) x ([\d,.]+) um keep-out",
-        "layers": r"The block uses (\w+) to (\w+)\.",
-        "supply": r"supply pins are ([\d,.]+) x ([\d,.]+) um rectangles on (\w+)",
+        "layers": r"The block (?:uses|draws on) (\w+) to (\w+)\.",
+        "supply": r"supply pins are ([\d,.]+) x ([\d,.]+) um (\w+) rectangles",
     }
     found = {}
     for name, pattern in patterns.items():
-        match = re.search(pattern, re.sub(r"\s+", " ", text))
+        match = re.search(pattern, re.sub(r"\s+", " ", text), re.I)
         if not match:
             raise ValueError(f"{path}: no match for '{pattern}'")
         found[name] = match.groups()
@@ -126,13 +126,17 @@ def read_integration(path):
         "supply_layer": found["supply"][2],
         "supply_pins": {},
     }
-    rows = list_table(lines, section_start(lines, "Supply"))
-    if not rows or rows[0] != ["net", "x", "y"]:
-        raise ValueError(f"{path}: the supply table's header is {rows[:1]}")
-    for net, xs, ys in rows[1:]:
-        xs = [microns(value) for value in re.split(r",\s+|\s+and\s+", xs)]
-        ys = [microns(value) for value in re.split(r",\s+|\s+and\s+", ys)]
-        notes["supply_pins"][net] = sorted((x, y) for x in xs for y in ys)
+    table = Path(path).parent / "tables" / "pins.rst"
+    row = re.compile(r"^\s*``(VDD|VSS)``\s+\w+\s+\w+\s+(\w+)\s+([\d,.]+)\s+([\d,.]+)\s+([\d.]+) x ([\d.]+)\s*$")
+    for line in table.read_text().splitlines():
+        match = row.match(line)
+        if match:
+            net, layer, x, y = match.group(1), match.group(2), microns(match.group(3)), microns(match.group(4))
+            notes["supply_pins"].setdefault(net, []).append((x, y))
+    if sorted(notes["supply_pins"]) != ["VDD", "VSS"]:
+        raise ValueError(f"{table}: no VDD and VSS rows")
+    for net in notes["supply_pins"]:
+        notes["supply_pins"][net].sort()
     return notes
 
 
