@@ -745,9 +745,10 @@ for scan flops in place and stitched through their scan pins.
 Without buffers, delay cells, ties, spares, macros and physical cells, the layout
 has 44,657 logic cells: 39,781 from synthesis and 4,876 inverters and gates from
 repair. This is the planned size at two lanes, and ``make check-layout`` reports
-the count of every layout against it. The locked limit of 64,000 cells is a
-ceiling, twice the first estimate, because the settings of synthesis alone can
-move the count by half. It is not a target, and the check fails only above it.
+the count of every layout against it. The locked limits set a ceiling of 64,000
+cells, twice the first estimate, with the reason that the settings of synthesis
+alone can move the count by half (not measured here). It is not a target, and
+the check fails only above it.
 
 Verification
 ------------
