@@ -14,8 +14,18 @@ set_routing_layers -signal $signal_layers
 foreach {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+# The database keeps the first route's overflow markers, which the report would repeat.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+# The report lists overflowing edges only and is not written when there are none.
+file delete -force $build/reports/congestion.rpt
 global_route -guide_file $build/reports/route.guide -congestion_report_file $build/reports/congestion.rpt \
     -critical_nets_percentage 0 -verbose
+if {![file exists $build/reports/congestion.rpt]} {
+    close [open $build/reports/congestion.rpt w]
+}
 
 # DETAILED ROUTE
 # Antennas that remain are cured by metal bridges alone, so that no cell changes after this.
