@@ -303,6 +303,12 @@ layout-picture: $(FLOW_BUILD)/final.odb
 
 # CHECKS
 
+# The layout picture at the README's size, and the congestion picture, for runs/.
+.PHONY: run-pictures
+run-pictures: layout-picture congestion-picture
+	convert $(FLOW_BUILD)/final.png -resize 640x -colors 256 runs/layout.png
+	cp $(FLOW_BUILD)/reports/congestion.png runs/congestion.png
+
 # Picture of the global route's congestion from the route guides, with the router's figures by
 # layer and the overflowing gcell edges. It reads what is built and starts no stage. It stands
 # below the CHECKS mark because the lines from FLOW to CHECKS give the views their commit.
