@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below came with a failing case worked
 through by hand. A second reading of the plan and the requirements later added
-findings S1 to S6, and the layout runs and the whole sign-off added L1 to L3. Every row names the testbench run (``tb/``, by its plusargs)
-or the flow run that covers it. Where that run does not exist yet, the row says
+findings S1 to S6, and the layout runs and the whole sign-off added L1 to L6.
+Every row names the testbench run (``tb/``, by its plusargs) or the flow run
+that covers it. Where that run does not exist yet, the row says
 so.
 
 .. list-table::
@@ -241,3 +242,42 @@ so.
      - ``signoff run --only power,ir`` on run 10's routed design at commit
        82b2b2f (74.55 mW, 18.72 mW of it in the macros, 1.13% on VDD, 0.42%
        on VSS)
+   * - L4
+     - On run 10's database the flow's final report read +0.309 ns of setup
+       and sign-off +0.066 ns, worst on the lanes' product registers. Timed in
+       one session with sign-off's libraries and constraints, the flow's own
+       extraction gave +0.357 ns on ``product_ii[27]`` and sign-off's +0.064
+       ns. Every repair aimed at the wrong figure.
+     - serious
+     - Sign-off scales the extracted capacitance by 1.12 at slow and 0.88 at
+       fast. The flow now does the same at every stage, and the repair stage
+       has OpenROAD extract a DEF of its session with sign-off's engine, since
+       the router's own extraction read 7 to 22% more capacitance on clock
+       nets. ``make final-timing`` times each mode at slow and fast, one
+       session each.
+     - ``make final-timing`` against ``signoff run --only slack`` on runs 11c
+       and 11h: within 1 ps in every mode and corner (``runs/007_closed_layout.rst``)
+   * - L5
+     - Run 10's global route ended 2,545 tracks over the adjusted capacity,
+       1,209 of them on TopMetal1, and a bank channel's mouth at 137% of what
+       detailed routing can fill. The detailed route was clean, so the cuts
+       did not describe the router.
+     - moderate
+     - TopMetal1 is uncut, since any cut rounded its two tracks an edge down
+       to one. The Metal2 and Metal4 cuts follow what the detailed route of
+       run 11c used. The gaps west of and between the macro columns grew from
+       2.4 and 20 um to 30 and 80 um, where the route overflowed across their
+       whole width. The final placement is routed again in a stage of its own.
+     - run 11h: no overflow on any layer, detailed route clean
+       (``make congestion-picture``, ``runs/congestion.png``)
+   * - L6
+     - Setup and hold were read on the flow's constraints, which leave the
+       scan enable and test mode free, and not per mode as sign-off reads
+       them. A port group's slack was not reported at all.
+     - moderate
+     - Repair aims at sign-off's parasitics (L4), and the run record gives
+       the worst path of each mode, corner and clock group
+       (``scripts/worst_paths.py``) and of each port group
+       (``make port-slack``).
+     - the whole sign-off of the closed layout (``runs/007_closed_layout.rst``)
+
