@@ -27,6 +27,7 @@ help:
 	@echo "make check-top-metal  nothing on TopMetal2 or above in the final GDS"
 	@echo "make check-tdo        tdo and tdo_oe valid time after the falling edge of tck"
 	@echo "make scan-flush       shift through every scan chain of the final netlist"
+	@echo "make scan-order       shift order of every scan chain of the final netlist"
 	@echo "make xcheck           control outputs known after reset, RTL and final netlist"
 	@echo "make gate-mbist       memory BIST on the final netlist, started from the TAP"
 	@echo "make model-check      the reference model's self-test on every case"
@@ -384,6 +385,14 @@ equivalence: $(EQUIV_DIR)/passed
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Shift order of every chain in the final netlist, for the tester. It reads what is built and
+# starts no stage.
+.PHONY: scan-order
+scan-order:
+	@mkdir -p $(VIEWS)
+	python3 scripts/scan_order.py --netlist $(FLOW_BUILD)/final.v --chains $(SCAN_CHAINS) --settings flow/settings.tcl \
+		--top $(TOP) --out $(VIEWS)/$(TOP).scan_order
 
 # INTEGRATION NOTES
 # The notes' tables, from the routed database, the flow's reports and the last whole sign-off.
