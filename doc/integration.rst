@@ -186,11 +186,22 @@ disables every SRAM macro. The gate-level check (``make scan-flush``) shifts thr
 chain of the final netlist, and on run 10 every chain delivered its pattern after exactly its
 length.
 
-No order file is written yet. The order of the flops in a chain is held only by the final
-netlist (``final.v``), where each flop's scan input is driven by the flop before it, and the
-chain report names the first and the last flop of each chain. A file that lists every chain's
-flops in shift order is still needed for the tester. Capture has not been simulated either,
-since the gate-level check only shifts.
+The tester takes the order of the flops from the order file ``fringe_tracker.scan_order``, which
+``make scan-order`` writes to ``build/flow/views/`` from the final netlist (``final.v``) and the
+chain report. After a comment line that names its sources, each chain has a line with its index,
+its ``scan_in`` and ``scan_out`` ports, its length and its clock, followed by one line per flop in
+shift order. A flop line gives the position counted from ``scan_in`` (1 for the flop that
+``scan_in`` drives), the instance name without the Verilog escape, the number of inversions
+between ``scan_in`` and the flop, and the output (``Q`` or ``Q_N``) that carries the chain on.
+
+The target traces each chain through the buffers, delay cells and inverters that the layout
+placed between flops. It writes no file if a chain branches, loops, passes any other cell or
+ends away from its own ``scan_out``, if a chain differs from the chain report in length, end
+flops or clock, if a scan flop other than a spare is on no chain, or if an inversion count is
+odd. Even counts above zero are normal, because a chain can share a functional net on which
+repair placed a pair of inverters.
+
+Capture has not been simulated, since the gate-level check only shifts.
 
 Memory BIST
 -----------
