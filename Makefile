@@ -580,7 +580,7 @@ bench-sim:
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	for step in final-timing check-layout check-top-metal check-tdo check-views scan-flush xcheck gate-mbist; do \
+	for step in final-timing check-layout check-top-metal check-tdo check-views scan-order scan-flush xcheck gate-mbist; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \

@@ -124,7 +124,7 @@ set macro_input_buffer sg13g2_buf_4
 set macro_channel_depth 60.0        ;# in front of a macro that faces no other
 # Cuts in each layer's global-route capacity for pin access and vias, set from what the detailed
 # route used. With cuts of 0.3 on Metal2 and 0.1 on Metal4 it put more wires than the global
-# route allowed across 232 Metal2 and 587 Metal4 gcell edges, and routed clean (run 11).
+# route allowed across 241 Metal2 and 578 Metal4 gcell edges, and routed clean (run 11c).
 # TopMetal1 has two tracks at most between its straps on a gcell edge: any cut rounds that down
 # to one, half of what the detailed router uses.
 set route_layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.0 Metal5 0.1 TopMetal1 0.0}
