@@ -20,7 +20,8 @@ load_stage final
 read_tree_constraints constraints/func.sdc
 read_spef $spef
 
-# Every driver but the spares' open outputs must carry the extracted parasitics.
+# Every driver but the spares' open outputs and inputs that nothing reads must carry the
+# extracted parasitics; the extraction leaves out a net without loads.
 with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
 }
@@ -28,6 +29,7 @@ set unannotated {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name] || [string match "${spare_prefix}_*" $name]} continue
+    if {[unread_input $name]} continue
     lappend unannotated $name
 }
 if {[llength $unannotated]} {
