@@ -11,8 +11,8 @@ These notes give what the chip needs to place, connect, time and test the block.
 
 The block is not signed off. Its whole sign-off ends open on TopMetal2 density alone, which the
 chip has to meet (see `TopMetal2 density`_). Every figure below names the run of the run table
-(*Runs*) that made it. The tables come from run 10's routed database and whole sign-off and are
-generated. After a later run they are renewed with ``make notes-tables NOTES_RUN=N``, which
+(*Runs*) that made it. The tables come from the closed layout of run 11 (11h), its routed
+database and its whole sign-off, and are generated. After a later run they are renewed with ``make notes-tables NOTES_RUN=N``, which
 reads the routed database, the flow's reports and the sign-off folder as they stand and never
 starts the flow.
 
@@ -41,7 +41,7 @@ The 204 signal pins sit on three edges, each facing its neighbour: the stream, `
 ``rst_fabric_n``, the TAP, the boundary register control and the test pins on the south. The
 north edge has none. West and east pins are on Metal3 and south pins on Metal2, each a
 0.2 um wide shape that touches the die's edge. The supply pins are TopMetal1 rectangles inside
-the outline (see `Supply`_). The tables below give every pin shape of run 10's ``final.def``.
+the outline (see `Supply`_). The tables below give every pin shape of run 11's ``final.def``.
 
 .. include:: tables/pins.rst
 
@@ -58,10 +58,11 @@ sources.
 
 The IR-drop limit is 2% of the supply at 1.25 times the sustained workload's power, which is
 1.6% (19.2 mV of 1.2 V) at the workload's own power, since static drop scales with current.
-That 2% is shared between the block's grid and the chip's. On run 10 the block's static drop
-from the twelve pins is 0.77% on VDD (9.23 mV) and 0.22% on VSS (2.58 mV) at 40.7 mW. At 1.25
-times that power the block takes 0.96% on VDD and 0.27% on VSS, so the chip's straps, vias and
-bumps may add at most 1.04% on VDD and 1.73% on VSS.
+That 2% is shared between the block's grid and the chip's. On run 11 the block's static drop
+from the twelve pins is 0.59% on VDD (7.08 mV) and 0.46% on VSS (5.56 mV) at 73.4 mW, the power
+of the sustained workload (see `Power`_). At 1.25 times that power the block takes 0.74% on VDD
+and 0.58% on VSS, so the chip's straps, vias and bumps may add at most 1.26% on VDD and 1.42%
+on VSS.
 
 Port budgets and slack
 ----------------------
@@ -108,7 +109,7 @@ keep only a bound of half a shift period. Outside ``shift`` the chip holds ``sca
 ``scan_en`` and ``test_mode`` at 0, and nothing reads ``scan_out``.
 
 The table below gives the block's worst slack at each group of ports when the chip takes its
-whole budget, from the whole sign-off of run 10 in each mode at its three corners. The setup
+whole budget, from the whole sign-off of run 11 in each mode at its three corners. The setup
 columns include the recovery of ``trst_n`` and the maximum-delay bounds, and the hold columns
 the removal of ``trst_n``. The last rows are the block's worst path of any kind, for
 comparison. Sign-off's path reports (``setup.rpt``, ``hold.rpt``) list only the five worst paths
@@ -118,7 +119,7 @@ An input's figure is therefore the worst of the endpoints whose worst path start
 
 .. include:: tables/port_slack.rst
 
-On run 10 the tightest port is ``m_axis_tready`` at the slow corner, with 1.253 ns left after
+On run 11 the tightest port is ``m_axis_tready`` at the slow corner, with 1.284 ns left after
 its 4.2 ns budget. ``mbist`` has the same constraints as ``func`` and gives the same figures.
 
 Clocks
@@ -126,7 +127,7 @@ Clocks
 
 The table below gives the insertion delay of each clock from its pin to the registers and to
 the SRAM macros' clock pins (``A_CLK``), and the skew as the spread between the earliest and the
-latest sink. ``make clock-report`` measures them on run 10's ``final.odb`` with the ``func``
+latest sink. ``make clock-report`` measures them on run 11's ``final.odb`` with the ``func``
 constraints and the clocks propagated, one corner a session (``flow/clock_report.tcl``). The
 5% derates are taken out, so the figures are the trees' own delays. A register on the falling
 edge of ``tck`` is counted from that edge. The registers include the spare flops, which hang on
@@ -136,12 +137,13 @@ edge of ``tck`` is counted from that edge. The registers include the spare flops
 
 The SRAM clock pins are tapped from the tree about 0.5 ns ahead of the registers on purpose. The
 lead pays for the phasor read and most of the SRAM input hold, so the chip must not balance the
-``A_CLK`` arrival against the registers'. On run 10 the mean lead is 0.51 ns at slow.
+``A_CLK`` arrival against the registers'. On run 11 the mean lead is 0.61 ns at slow and 0.25 ns
+at fast.
 
 The parasitics are the flow's extraction of the routed design with the capacitance scaled by
 1.12 for slow (``final_slow.spef``) and 0.88 for fast (``final_fast.spef``), with the resistance
-unscaled. Run 10's flow wrote only the unscaled ``final.spef``, so for these figures the two
-files were made from it by changing its ``*C_UNIT`` line. The slow corner is 1.08 V and 125 C, the
+unscaled, as sign-off scales them. The flow writes both from OpenROAD's extraction of the final
+DEF. The slow corner is 1.08 V and 125 C, the
 fast corner 1.32 V and -40 C for the cells and -55 C for the macros.
 
 Resets
@@ -175,7 +177,7 @@ Scan
 Every flop on ``clk_core`` and ``clk_fabric`` is on one of eight chains, except the spare flops.
 The TAP's flops on ``tck`` are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
 chains are ordered by placement and cut to equal length within each clock, and the table comes
-from the flow's chain report of run 10.
+from the flow's chain report of run 11.
 
 .. include:: tables/scan_chains.rst
 
@@ -183,7 +185,7 @@ To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, keeps ``rst_core_n
 ``rst_fabric_n`` high and ``trst_n`` low, and drives ``clk_core`` and ``clk_fabric`` at 20 MHz
 (50 ns). All eight chains then shift side by side. ``scan_en`` opens every clock gate and
 disables every SRAM macro. The gate-level check (``make scan-flush``) shifts through every
-chain of the final netlist, and on run 10 every chain delivered its pattern after exactly its
+chain of the final netlist, and on run 11 every chain delivered its pattern after exactly its
 length.
 
 The tester takes the order of the flops from the order file ``fringe_tracker.scan_order``, which
@@ -242,7 +244,7 @@ outside ``IDLE`` gets ERROR.
      - a TAP start was refused, because the block was not idle or a run was in progress
 
 The other instructions, IDCODE (0x1F7A0001, manufacturer field still zero) and the register
-lengths are in the interface's section TAP. On the final netlist of run 10, ``make gate-mbist``
+lengths are in the interface's section TAP. On the final netlist of run 11, ``make gate-mbist``
 started a run from the TAP and read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the
 start, a figure that holds the start handshake and the check's own polling every 1,000 cycles.
 
@@ -252,8 +254,8 @@ TAP output and boundary register
 ``tdo`` and ``tdo_oe`` change on the falling edge of ``tck``, and ``tdo_oe`` is high in Shift-DR
 and Shift-IR. The block keeps them valid within 5 ns of the falling edge at the slow corner,
 which leaves the chip 20 ns of the half period for its routing, output pad, board and the
-receiver's setup. On run 10, ``make check-tdo`` finds ``tdo`` valid 1.204 ns and ``tdo_oe``
-1.242 ns after the falling edge, clock tree and a 10 fF load included.
+receiver's setup. On run 11, ``make check-tdo`` finds ``tdo`` valid 1.755 ns and ``tdo_oe``
+1.705 ns after the falling edge, clock tree and a 10 fF load included.
 
 The boundary register is the chip's, in its pad ring, driven by ``bsr_mode``, ``bsr_capture``,
 ``bsr_shift`` and ``bsr_update``. The pad ring's serial output returns on ``bsr_tdo``, which the
@@ -276,19 +278,32 @@ over the block.
 Power
 -----
 
-On run 10 the block draws 40.7 mW at the typical corner (1.20 V, 25 C) in the sustained
-workload. Sign-off takes the activity of the bench's workload run (case ``workload_baseline``,
-919 us at 120 MHz) from a simulation without cell delays, so glitch power is left out.
+On run 11 the block draws 73.4 mW at the typical corner (1.20 V, 25 C) in the sustained
+workload, full-rate accumulation under a running sweep. Sign-off takes the activity of the
+bench's workload run (case ``workload_baseline``) from 493.5 to 749.5 us, the span from the
+first sweep's start to the last accepted frame end, which the bench prints as
+``FIGURE sustained_from_ns`` and ``sustained_to_ns``. The table loads, configuration and readout
+before and after it draw far less: over the whole 919 us run the block draws 40.7 mW (run 10).
+The simulation has no cell delays, so glitch power is left out.
 
 .. include:: tables/power.rst
-
-The figures of run 10 stand until sign-off has been run on a later layout.
 
 Hand-off views
 --------------
 
 ``make views`` writes the layout with metal fill, the abstract LEF without the keep-out's
 obstructions, Liberty views at the slow, typical and fast corners, the netlist, the parasitics
-and the constraints of the ``func``, ``mbist`` and ``shift`` modes into the flow's ``views``
-folder. The Liberty views hold the block's own delays from ports without a driving cell. The
-views are not committed, because ``make views`` rebuilds them from the sources.
+of each corner and the constraints of the ``func``, ``mbist`` and ``shift`` modes into the flow's
+``views`` folder, and ``make scan-order`` the scan order file. Each Liberty view is written in a
+session of its own from its corner's parasitics and from constraints without driving cells, so
+that it holds the block's own delays. The LEF, the three Liberty files and the three SDC files
+are committed in ``views/``, each with a first line that names the make target and the commit
+of the flow's sources. Sign-off's ``rebuilt`` check holds them equal to what a checkout builds,
+and ``make check-views`` reads them as the chip would. The netlist, the GDS and the parasitics
+are not committed. Their sizes and SHA-256 sums are in the release record.
+
+The timing model leaves ``scan_en`` and ``test_mode`` free, so that the chip can time its shift
+mode from it. Its setup arcs at ``rst_core_n`` and ``rst_fabric_n`` therefore hold the test-mode
+path that bypasses the reset synchronizers, which is longer than any functional one. In
+functional mode the chip should treat both resets as asynchronous, as the section Resets says.
+
