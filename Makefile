@@ -42,6 +42,7 @@ help:
 	@echo "make check-views      the committed views read as the top reads them"
 	@echo "make view-sums        size and SHA-256 of every built view"
 	@echo "make check-top-metal  no shape on TopMetal2 or above in the final GDS"
+	@echo "make fill-density     global and window density by layer in the final GDS"
 	@echo "make notes-tables     the integration notes' tables from the last run"
 	@echo "Variables: LANES (2 or 4), THREADS, RTL_FILES"
 
@@ -393,6 +394,15 @@ scan-order:
 	@mkdir -p $(VIEWS)
 	python3 scripts/scan_order.py --netlist $(FLOW_BUILD)/final.v --chains $(SCAN_CHAINS) --settings flow/settings.tcl \
 		--top $(TOP) --out $(VIEWS)/$(TOP).scan_order
+
+# Global and window density of each layer of the kit's density rules, next to the kit's bars. It
+# reads the built GDS and starts no stage. A figure outside its bars does not fail it, because the
+# sign-off's DRC judges the same rules.
+DENSITY_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: fill-density
+fill-density:
+	$(DENSITY_PYTHON) scripts/fill_density.py $(CHECK_GDS) --top $(TOP) --out $(FLOW_BUILD)/reports/density.rpt
 
 # INTEGRATION NOTES
 # The notes' tables, from the routed database, the flow's reports and the last whole sign-off.
