@@ -189,3 +189,93 @@ Runs
 "Flow constraints" is the flow's own SDC, which leaves the scan enable and test mode free at the
 core clock's speed. The other setup figures are ``func`` at the slow corner, and the hold
 figures are at the fast corner.
+
+Setup and hold by mode, clock and port group
+--------------------------------------------
+
+The whole sign-off of run 11h (``make signoff`` in the working build) passed ``slack`` in every
+mode at the slow, typical and fast corners. ``scripts/worst_paths.py`` lists the worst path of
+each clock group in each mode at slow and fast. ``mbist`` has the same constraints as ``func``
+and gives the same paths, so its lines are left out here:
+
+::
+
+    func   slow  setup asynchronous    +4.153  u_reset_core.stage2$_DFF_PN0_ -> u_mbist.bist_men[7]$_DFF_PP0_
+    func   slow  setup clk_core        +0.434  g_lane[1].u_lane.x_i[7]$_DFF_P_ -> g_lane[1].u_lane.product_iq[26]$_DFF_P_
+    func   slow  setup clk_fabric      +3.313  ahb_hready -> u_host_cdc.u_fabric_bank_gate.u_cell
+    func   slow  setup path delay      +3.719  u_accum.g_bank[2].u_bank.macro_wdata[29]$_DFF_P_ -> scan_out[4]
+    func   slow  setup tck            +22.256  u_tap.instruction[1]$_DFFE_NN1P_ -> u_tap.data_shift[14]$_DFFE_PN0P_
+    func   slow  hold  asynchronous    +0.796  trst_n -> u_tap.instruction_shift[2]$_DFFE_PN0P_
+    func   slow  hold  clk_core        +0.395  g_lane[0].u_lane.sum_i[4][5]$_DFF_P_ -> u_stream_in.input_data[15]$_DFF_P_
+    func   slow  hold  clk_fabric      +0.417  ahb_hwdata[8] -> u_host_cdc.fabric_wdata[8]$_DFFE_PP_
+    func   slow  hold  tck             +0.337  u_tap.instruction_shift[1]$_DFFE_PN0P_ -> u_tap.instruction_shift[0]$_DFFE_PN1P_
+    func   fast  setup asynchronous    +6.564  u_reset_core.stage2$_DFF_PN0_ -> u_mbist.bist_men[7]$_DFF_PP0_
+    func   fast  setup clk_core        +2.848  m_axis_tready -> u_loop.u_port_gate.u_cell
+    func   fast  setup clk_fabric      +4.458  ahb_hready -> u_host_cdc.u_fabric_bank_gate.u_cell
+    func   fast  setup path delay      +6.550  u_accum.g_bank[2].u_bank.macro_wdata[29]$_DFF_P_ -> scan_out[4]
+    func   fast  setup tck            +23.776  u_tap.instruction[1]$_DFFE_NN1P_ -> u_tap.data_shift[14]$_DFFE_PN0P_
+    func   fast  hold  asynchronous    +0.257  trst_n -> u_tap.instruction_shift[2]$_DFFE_PN0P_
+    func   fast  hold  clk_core        +0.132  u_mbist.bist_men[2]$_DFF_PP0_ -> u_accum.g_bank[1].u_bank.u_buffer0.u_macro
+    func   fast  hold  clk_fabric      +0.132  ahb_hwdata[8] -> u_host_cdc.fabric_wdata[8]$_DFFE_PP_
+    func   fast  hold  tck             +0.109  u_tap.instruction_shift[1]$_DFFE_PN0P_ -> u_tap.instruction_shift[0]$_DFFE_PN1P_
+    shift  slow  setup asynchronous   +21.343  trst_n -> u_tap.status_previous[2]$_DFF_PN0_
+    shift  slow  setup clk_core       +21.719  scan_in[3] -> u_mbist.expect_stage2[24]$_DFF_P_
+    shift  slow  setup clk_fabric     +23.378  scan_in[7] -> u_host_cdc.ahb_hrdata[27]$_DFF_P_
+    shift  slow  setup path delay     +21.420  u_stream_in.ready$_DFF_PP0_ -> s_axis_tready
+    shift  slow  setup tck            +22.256  u_tap.instruction[1]$_DFFE_NN1P_ -> u_tap.data_shift[14]$_DFFE_PN0P_
+    shift  slow  hold  asynchronous    +0.796  trst_n -> u_tap.instruction_shift[2]$_DFFE_PN0P_
+    shift  slow  hold  clk_core        +0.395  g_lane[0].u_lane.sum_i[4][5]$_DFF_P_ -> u_stream_in.input_data[15]$_DFF_P_
+    shift  slow  hold  clk_fabric      +0.459  u_host_cdc.u_ready_sync.stage1$_DFF_PP1_ -> u_host_cdc.fabric_wdata[7]$_DFFE_PP_
+    shift  slow  hold  tck             +0.337  u_tap.instruction_shift[1]$_DFFE_PN0P_ -> u_tap.instruction_shift[0]$_DFFE_PN1P_
+    shift  fast  setup asynchronous   +23.479  trst_n -> u_tap.u_status_sync.stage1[4]$_DFF_PN0_
+    shift  fast  setup clk_core       +23.716  scan_in[3] -> u_mbist.expect_stage2[24]$_DFF_P_
+    shift  fast  setup clk_fabric     +24.238  scan_in[7] -> u_host_cdc.ahb_hrdata[27]$_DFF_P_
+    shift  fast  setup path delay     +23.607  u_stream_in.ready$_DFF_PP0_ -> s_axis_tready
+    shift  fast  setup tck            +23.776  u_tap.instruction[1]$_DFFE_NN1P_ -> u_tap.data_shift[14]$_DFFE_PN0P_
+    shift  fast  hold  asynchronous    +0.257  trst_n -> u_tap.instruction_shift[2]$_DFFE_PN0P_
+    shift  fast  hold  clk_core        +0.136  u_loop.tbl_loop_rdata[10]$_DFF_PP0_ -> u_host.tbl_wdata[29]$_DFFE_PP_
+    shift  fast  hold  clk_fabric      +0.148  u_host_cdc.u_ready_sync.stage1$_DFF_PP1_ -> u_host_cdc.fabric_wdata[7]$_DFFE_PP_
+    shift  fast  hold  tck             +0.109  u_tap.instruction_shift[1]$_DFFE_PN0P_ -> u_tap.instruction_shift[0]$_DFFE_PN1P_
+    54 groups, worst +0.109 ns
+
+The worst setup path is a lane product register at +0.434 ns, and the worst hold path the TAP's
+instruction register at +0.109 ns, both with the clock's uncertainty and 5% derates. The
+scripted repair stage on the routed database (``flow/eco.tcl``, two rounds) left no miss in any
+mode, so no further ECO was needed. The port groups' worst figures are in the integration
+notes (section Port budgets and slack), from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group (``func``)
+     - setup slow (ns)
+     - hold fast (ns)
+   * - west, stream ``s_axis_*``
+     - +3.216
+     - +0.181
+   * - east, corrections ``m_axis_*``
+     - +1.284
+     - +0.198
+   * - south, AHB ``ahb_*``
+     - +3.313
+     - +0.132
+   * - south, TAP (all modes)
+     - +21.343
+     - +0.200
+   * - south, test (``shift``)
+     - +21.719
+     - +0.195
+
+Whole sign-off of run 11
+------------------------
+
+The whole run on run 11h's database ended ``SIGNOFF FAIL``: 30 checks passed, ``drc`` was open on
+TM2.c alone (the ``tool:`` row), and ``record`` failed because ``runs/signoff.csv`` still held
+run 10's figures (power 40.72 mW over the whole workload run, setup +0.066 ns, 3.96 m of wire)
+and lacked the two window figures of the bench. The release run renews the record. The power
+is 73.39 mW over the sustained window (18.72 mW in the SRAM macros), and the static drop 0.59% on
+VDD and 0.46% on VSS against 1.6%. The project's own checks of ``make signoff`` all passed: the
+layout check (44,045 logic cells against the planned 44,657, spares 2.03% with the farthest flop
+133 um from a group, every row gap with a decap), nothing on TopMetal2 or above, ``tdo`` valid
+1.755 ns after the falling edge of ``tck``, the view check, the scan flush of all eight chains,
+the unknown-output check and the memory BIST on the final netlist.

@@ -5,9 +5,10 @@ One row per run of the flow. Timing is at the slow corner (1.08 V, 125 C) with 5
 the specified uncertainty, in the ``func`` mode. Placed figures use ideal clocks, so hold before
 the clock tree is not a sign-off figure. Area is the synthesized standard-cell area.
 
-``signoff.csv`` holds the main figures of run 10's whole sign-off. The sign-off command wrote
-it (``signoff run signoff/fringe_tracker.toml --record``), and later whole runs are held to it
-within 2%.
+``signoff.csv`` holds the main figures of run 12's whole sign-off, the release. The sign-off
+command wrote it (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and later whole
+runs are held to it within 2%. Rows 5 to 8 give the synthesis of the frozen RTL (commit
+2cf730f), 40,578 logic and 42,034 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ within 2%.
      - -0.545
      - not routed
      - not routed
-     - 40,225 / 42,038
+     - 40,578 / 42,034
      - 699,429
      - ``002_tap_falling_edge.rst``
    * - 6
@@ -93,7 +94,7 @@ within 2%.
      - +0.073
      - 2,590 tracks over adjusted capacity at global route
      - 0 router, density only in KLayout
-     - 40,225 / 42,038
+     - 40,578 / 42,034
      - 699,429
      - ``003_first_signoff.rst``
    * - 7
@@ -105,7 +106,7 @@ within 2%.
      - +0.109
      - about 2,600 tracks over adjusted capacity, bank 2 channel 137%
      - 0 router
-     - 40,225 / 42,038
+     - 40,578 / 42,034
      - 699,429
      - ``005_layout_closure.rst``
    * - 8
@@ -117,7 +118,7 @@ within 2%.
      - +0.109
      - about 2,600 tracks over adjusted capacity
      - 0 router
-     - 40,225 / 42,038
+     - 40,578 / 42,034
      - 699,429
      - ``005_layout_closure.rst``
    * - 9
@@ -144,3 +145,28 @@ within 2%.
      - 44,657 logic after layout
      - 944,156 (sign-off)
      - ``006_whole_signoff.rst``
+   * - 11a to 11g
+     - 1b540cd to 1044061
+     - 2
+     - routed, ECO; correlation and congestion series
+     - +0.293 to +0.397 (``func``, flow); sign-off +0.391 (11a), +0.3975 (11c)
+     - 0
+     - +0.109 to +0.113
+     - 102, 105, 79, 1, 2, 2, 1 tracks over adjusted capacity
+     - 0 router
+     - 40,578 / 42,034
+     - 698,239
+     - ``007_closed_layout.rst``
+   * - 11h
+     - 5893317
+     - 2
+     - closed layout: routed, ECO, filled GDS, views; whole sign-off FAIL on the old record alone, drc open on TM2.c
+     - +0.434 (sign-off and flow)
+     - 0
+     - +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 44,045 logic after layout
+     - 936,383 (placed)
+     - ``007_closed_layout.rst``
+
