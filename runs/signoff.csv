@@ -2,18 +2,20 @@ name,figure,value
 fringe_tracker,bench_frame_cycles,15360
 fringe_tracker,bench_lanes,2
 fringe_tracker,bench_latency_cycles,15462
-fringe_tracker,cell_area_um2,944156
+fringe_tracker,bench_sustained_from_ns,493548
+fringe_tracker,bench_sustained_to_ns,749471
+fringe_tracker,cell_area_um2,936383
 fringe_tracker,core_area_um2,2.46972e+06
 fringe_tracker,die_area_um2,2.4902e+06
 fringe_tracker,excepted_endpoints,2667
 fringe_tracker,exceptions,22
-fringe_tracker,hold_slack_ns,0.108075
+fringe_tracker,hold_slack_ns,0.108905
 fringe_tracker,latency_tail_cycles,102
 fringe_tracker,max_delays_ns,93.333
 fringe_tracker,period_ns,8.333
-fringe_tracker,power_mw,40.7188
-fringe_tracker,setup_slack_ns,0.065624
+fringe_tracker,power_mw,73.3933
+fringe_tracker,setup_slack_ns,0.434106
 fringe_tracker,sustained_frame_lane_cycles,30720
 fringe_tracker,synth_cells,42021
-fringe_tracker,timed_endpoints,51004
-fringe_tracker,wire_length_um,3.96483e+06
+fringe_tracker,timed_endpoints,51006
+fringe_tracker,wire_length_um,3.32004e+06
