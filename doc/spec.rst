@@ -288,7 +288,7 @@ Estimator
 ~~~~~~~~~
 
 Peak. The peak trial j* of a baseline is the trial of the highest power. Among
-trials of equal highest power, the one with the smallest |j - 16| wins, and
+trials of equal highest power, the one with the smallest ``abs(j - 16)`` wins, and
 among those the lower j. A baseline with all powers equal (a zero signal) thus
 peaks at j* = 16.
 
