@@ -47,13 +47,22 @@ in and passed on the release GDS. Every other check passed at the release bars, 
 second bench no longer counts and the extra DRC rules are left out. ``frozen`` (no ECO
 configuration) and ``levels`` (no hardened block inside) had nothing to judge.
 
-At the release bars the design's own bench leaves two of the drawn mutants alive, against the
-bars of 26 of 30 and 14 of 20:
+At the release bars the design's own bench leaves three of the drawn mutants alive (29 of 30
+over all modules and 18 of 20 in control logic), against the bars of 26 of 30 and 14 of 20.
+Runs 13 and 14 gave the same three. This record first listed two of them; run 14's
+``mutants/mutants.csv`` showed the third, and its figures had counted it all along:
 
 - survivor 8: ``u_accum.g_bank[2].u_bank.macro_men`` without reset. The second bench's macro
-  probes catch it.
+  probes catch it (test ``resets_inside``).
 - survivor 98: the request synchronizer's output stage without reset. A reset of the specified
-  length hides it from both benches.
+  length hides it from both benches: the specification has the clocks run while a reset is
+  asserted, and the output stage then takes the first stage's reset value at the first core
+  edge.
+- survivor 106: in ``ft_mbist``, ``!second_operation`` stuck at 0 in the read of a two-operation
+  March element, so that read becomes a write of the value the element expects to read. On
+  fault-free macros it writes what is already stored and changes nothing at the ports; the
+  design's bench does not reach inside the block, so it has no faulty macro to show the missing
+  compare. The second bench injects a macro fault and catches it (test ``mbist_fault``).
 
 Figures
 -------
@@ -156,6 +165,27 @@ of run 13's build.
 - LEF: a block of 1,866.24 x 1,334.34 um, 204 signal pins on their edges (47 west and 35 east on
   Metal3, 122 south on Metal2), 12 supply pins of 6 x 10 um on TopMetal1 at the integration
   notes' places, and nothing in the 120 x 120 um keep-out.
+
+Run 14: the release rebuilt on a new machine
+--------------------------------------------
+
+Run 14 rebuilt commit da49cca on a replaced machine with the same tool versions
+(``tools/README.rst``), in a working checkout with an empty build folder, and ran the same two
+commands:
+
+- ``make signoff``: ``SIGNOFF OPEN``, 31 passed, ``drc`` open on TM2.c (the ``tool:`` row),
+  ``record`` 22 of 22, ``lock`` 2 of 2, ``rebuilt`` 7 of 7; 24 minutes on eight threads. Every
+  project check in it passed, with the figures of run 13 (setup +0.434 ns, hold +0.109 ns,
+  73.39 mW, ``tdo_oe`` 1.705 ns, ``GATE MBIST PASS final.v`` within 11,823 core cycles).
+- ``signoff run signoff/fringe_tracker.toml --release``: ``SIGNOFF FAIL``, 31 passed, ``drc``
+  failed on TM2.c alone, as in run 13.
+
+``make view-sums`` gave run 13's sizes and sums for the LEF, the three Liberty files, the SDC
+files and the netlist. The GDS and the three SPEF files have run 13's sizes and other sums.
+Run 13's copies were not on the new machine, so the two builds' GDS and SPEF were not compared
+byte by byte; between runs 12 and 13 they differed only in their date stamps. The
+``final.def`` of run 14 has SHA-256
+``be31c3eaac096c686c5f112c849429856992f152439982cbf5cb627f1d296667``.
 
 Not run
 -------

@@ -193,4 +193,15 @@ runs are held to it within 2%. Rows 5 to 8 give the synthesis of the frozen RTL 
      - 42,021 synthesized, 44,045 logic after layout
      - 936,383 (sign-off)
      - ``008_release_1_0.rst``
-
+   * - 14
+     - da49cca
+     - 2
+     - release 1.0 rebuilt on a new machine from an empty build folder, whole sign-off OPEN on TM2.c (31 passed); release run FAIL on TM2.c alone
+     - +0.434 (sign-off)
+     - 0
+     - +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 42,021 synthesized, 44,045 logic after layout
+     - 936,383 (sign-off)
+     - ``008_release_1_0.rst``
