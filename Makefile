@@ -611,3 +611,5 @@ ci:
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+include eco/eco.mk
