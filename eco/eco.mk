@@ -58,3 +58,38 @@ eco-bench: eco-sources
 
 eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco-function
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist that the equivalence proof compares the ECO's netlist with. It is built with the
+# script and settings of 1.0 and never laid out.
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH     := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_RTL_FILES): $(ECO_SRC)/applied ;
+
+$(eval $(call eco_stamp,synth,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(LAYOUT_CONSTRAINTS) $(CELL_LIB) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(TOP) $(LANES)))
+$(ECO_SYNTH): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH): $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call eco_stage,synth,$(call synth_run,$(ECO_SYNTH_DIR)))
+	@cat $(ECO_SYNTH_DIR)/reports/cell_count.rpt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+# THE ECO STAGE
+# The routed 1.0 database takes the change on its placed spares; only the touched nets are
+# routed again. It writes final.odb, .def, .v and the extraction by corner, as 1.0's last stage.
+ECO_START := $(FLOW_BUILD)/final.odb
+ECO_RUN    = FLOW_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) $(call pnr_run,$(1))
+
+$(eval $(call eco_stamp,layout,$(ECO_START) eco/layout.tcl $(FLOW_COMMON) $(LAYOUT_CONSTRAINTS) $(PNR_HOOK)))
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/layout
+	$(call eco_stage,layout,$(call ECO_RUN,eco/layout.tcl))
+	@head -n 14 $(ECO_BUILD)/reports/eco_change.rpt
+
+$(foreach corner,slow typ fast,$(ECO_BUILD)/final_$(corner).spef): $(ECO_BUILD)/final.odb
+	@test -f $@ || { echo "no $@: run the ECO stage again"; exit 1; }
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/final.odb

@@ -108,3 +108,11 @@ scheme = "qualified"
 from = ["u_host_cdc.core_response_error", "u_host_cdc.core_response_rdata"]
 reason = "response words held while core_done is high; the fabric takes them on the synchronized core_done"
 
+# THE ECO
+# A metal-only change on the routed 1.0 database: every cell, fill cell and pin stays where it
+# was, and only wires and vias differ.
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.1 is a metal-only ECO on the placed spare cells of release 1.0"
