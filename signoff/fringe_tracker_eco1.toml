@@ -116,3 +116,71 @@ reason = "response words held while core_done is high; the fabric takes them on 
 start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.1 is a metal-only ECO on the placed spare cells of release 1.0"
+
+# The change touches 31 nets: twelve new ones, the outputs of the seven registers it reads, the
+# two response registers' former next states and ten spare tie nets. The ECO stage holds every
+# other wire, but leaves free the nets with Metal1 or Metal2 over a pin of a spare that it uses
+# (five), so that the router can reach those pins.
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36
+
+# FAULTS
+# One fault for each gate-level check, planted in the copy's ECO netlist.
+
+[[fault]]
+name = "scan_link_cut"
+build = "sh tests/gate/plant_fault.sh scan_link build/eco1/final.v"
+command = "make eco-scan-flush"
+says = "GATE SCAN FAIL"
+needs = ["build/eco1/final.v", "build/flow/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "output_flop_without_reset"
+build = "sh tests/gate/plant_fault.sh output_reset build/eco1/final.v"
+command = "make eco-xcheck"
+says = "GATE XCHECK FAIL"
+needs = ["build/eco1/final.v"]
+
+[[fault]]
+name = "bist_data_pin_tied"
+build = "sh tests/gate/plant_fault.sh bist_data build/eco1/final.v"
+command = "make eco-gate-mbist"
+says = "GATE MBIST FAIL"
+needs = ["build/eco1/final.v"]
+
+# HAND-OFF VIEWS
+# LEF and Liberty of 1.1; its SDC are equal to those of 1.0 past their header line.
+
+[[rebuilt]]
+committed = "views/eco1/fringe_tracker.lef"
+built = "build/eco1/views/fringe_tracker.lef"
+
+[[rebuilt]]
+committed = "views/eco1/fringe_tracker_slow.lib"
+built = "build/eco1/views/fringe_tracker_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/fringe_tracker_typ.lib"
+built = "build/eco1/views/fringe_tracker_typ.lib"
+
+[[rebuilt]]
+committed = "views/eco1/fringe_tracker_fast.lib"
+built = "build/eco1/views/fringe_tracker_fast.lib"

@@ -20,5 +20,6 @@ case "$1" in
         ;;
 esac
 
-python3 scripts/netlist_edit.py build/flow/final.v build/flow/final_fault.v --tie "$pin" "$value"
-mv build/flow/final_fault.v build/flow/final.v
+netlist=${2:-build/flow/final.v}
+python3 scripts/netlist_edit.py "$netlist" "$netlist.fault" --tie "$pin" "$value"
+mv "$netlist.fault" "$netlist"
