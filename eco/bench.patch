@@ -54,8 +54,8 @@ diff -ruN a/tb/fringe_tracker_tb.sv b/tb/fringe_tracker_tb.sv
              end
 diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
 --- a/tb/fringe_tracker_tb_tests.svh	2026-12-23 15:24:47.461685793 +0000
-+++ b/tb/fringe_tracker_tb_tests.svh	2026-12-23 15:36:00.093073112 +0000
-@@ -52,6 +52,131 @@
++++ b/tb/fringe_tracker_tb_tests.svh	2026-12-23 15:53:49.746402055 +0000
+@@ -52,6 +52,138 @@
      end
  endtask
  
@@ -140,12 +140,15 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
 +// must take every write from the first it takes. The IRQ_ENABLE calls also show how
 +// early the core takes a write.
 +int core_releases;
-+int release_first_okay [0:11];
++int release_probes;               // IRQ_ENABLE calls
++int release_earliest;             // first write taken, earliest and latest over those calls
++int release_latest;
 +
 +initial begin
 +    core_releases = 0;
-+    foreach (release_first_okay[i])
-+        release_first_okay[i] = 0;
++    release_probes = 0;
++    release_earliest = 12;
++    release_latest = -1;
 +end
 +
 +task automatic writes_after_core_release(input bit read_only);
@@ -178,7 +181,11 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
 +    end else begin
 +        if (first_okay < 0 || first_okay > 6)
 +            fail($sformatf("the core took write %0d of 12 as its first after the reset", first_okay));
-+        release_first_okay[first_okay]++;
++        release_probes++;
++        if (first_okay < release_earliest)
++            release_earliest = first_okay;
++        if (first_okay > release_latest)
++            release_latest = first_okay;
 +        expect_reg(ADDR_IRQ_ENABLE, data, 32'hFFFF_FFFF, "IRQ_ENABLE written behind a core reset release");
 +        write_ok(ADDR_IRQ_ENABLE, 32'h0);
 +    end
@@ -187,7 +194,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
  // Core reset alone, held for `hold` fabric cycles (at least four of each clock).
  task automatic pulse_core_reset(input int hold);
      rst_core_n = 1'b0;
-@@ -59,6 +184,7 @@
+@@ -59,6 +191,7 @@
      @(negedge clk_core);
      rst_core_n = 1'b1;
      commits = 0;
@@ -195,7 +202,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      await_core_access(fabric_cycle);
  endtask
  
-@@ -356,11 +482,17 @@
+@@ -356,11 +489,17 @@
      rst_fabric_n = 1'b1;
      fork
          begin
@@ -217,7 +224,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
          end
          begin
              repeat (2 - int'(tck_cycle)) @(posedge tck);
-@@ -410,12 +542,21 @@
+@@ -410,12 +549,21 @@
      @(negedge clk_fabric);
      rst_fabric_n = 1'b1;
  
@@ -242,7 +249,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      wait_irq(1'b1, "after the fabric reset, FRAME_DONE still set");
      write_ok(ADDR_IRQ_ENABLE, 32'h0);
      write_ok(ADDR_STATUS, 32'(1) << STATUS_FRAME_DONE);
-@@ -473,11 +614,14 @@
+@@ -473,11 +621,14 @@
      held_from = fabric_cycle;
      read_error(ADDR_STATUS, "STATUS read while the core is in reset");
      write_error(ADDR_LOOP + 16'h3C0, 32'h1234_5678, "loop write while the core is in reset");
@@ -257,7 +264,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      await_core_access(fabric_cycle);
  
      check_reset_values();
-@@ -678,18 +822,20 @@
+@@ -678,18 +829,20 @@
      int resp;
      logic [31:0] unmapped [0:9];
  
@@ -285,7 +292,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
  
      // sizes, alignment and holes
      for (int size = 0; size < 8; size++) begin
-@@ -701,13 +847,18 @@
+@@ -701,13 +854,18 @@
          access_sized(1'b0, ADDR_ID, 3'(size), 32'h0, resp);
          if (resp != RESP_ERROR)
              fail($sformatf("a read of size %0d got %s", size, resp_name(resp)));
@@ -304,7 +311,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      unmapped = '{32'h0040, 32'h00FC, 32'h1000, 32'h1FFC, 32'h2400, 32'h3FFC, 32'h6000, 32'h8000, 32'hC3F0, 32'hFFFC};
      foreach (unmapped[i]) begin
          read_error(16'(unmapped[i]), "unmapped read");
-@@ -739,7 +890,7 @@
+@@ -739,7 +897,7 @@
      write_ok(ADDR_STATUS, 32'h0);
      write_ok(ADDR_CTRL, 32'h0);
      write_ok(ADDR_BIST_CTRL, 32'h0);
@@ -313,7 +320,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      expect_reg(ADDR_IRQ_ENABLE, 32'h1F00, 32'h1F00, "IRQ_ENABLE after writes to other registers");
      write_ok(ADDR_IRQ_ENABLE, 32'h0);
      write_ok(ADDR_FRINGE_THRESHOLD, 32'hFFFF_FFFF);
-@@ -760,6 +911,51 @@
+@@ -760,6 +918,51 @@
      wait_idle(200);
  endtask
  
@@ -365,7 +372,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
  // Everything that needs IDLE is refused while frames run.
  task automatic refused_while_running();
      logic [19:0] result;
-@@ -797,6 +993,24 @@
+@@ -797,6 +1000,24 @@
      write_error(ADDR_CTRL, CTRL_RUN, "RUN with TABLES_VALID cleared");
      write_ok(ADDR_CTRL, CTRL_RUN | CTRL_TABLES_VALID);
      expect_reg(ADDR_CTRL, 32'h3, 32'h3, "CTRL while running");
@@ -390,7 +397,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
  endtask
  
  // The same refusals while the datapath drains after RUN falls.
-@@ -810,6 +1024,7 @@
+@@ -810,6 +1031,7 @@
      write_error(ADDR_WAVELENGTH_RECIP, cfg_recip ^ 32'h2, "WAVELENGTH_RECIP while draining");
      write_error(ADDR_FRINGE_THRESHOLD, cfg_threshold ^ 32'h2, "FRINGE_THRESHOLD while draining");
      write_error(ADDR_BIST_CTRL, 32'h1, "host BIST start while draining");
@@ -398,7 +405,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      expect_status_bit(STATUS_IDLE, 1'b0, "while the sweep drains");
  endtask
  
-@@ -979,6 +1194,90 @@
+@@ -979,6 +1201,91 @@
  endtask
  
  // MEMORY BIST
@@ -479,8 +486,9 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
 +        pulse_core_reset(6);
 +        expect_reg(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS after a core reset stopped the BIST");
 +    end
-+    note($sformatf("TAP start against a read-only write: answered %0d to %0d core cycles after s_axis_tready fell; first IRQ_ENABLE write taken behind a core reset release: %p",
-+                   earliest, latest, release_first_okay));
++    note($sformatf("TAP start against a read-only write: answered %0d to %0d core cycles after s_axis_tready fell", earliest, latest));
++    note($sformatf("behind %0d core reset releases the core first took IRQ_ENABLE write %0d to %0d of 12", release_probes,
++                   release_earliest, release_latest));
 +    if (earliest >= 0 || latest <= 16)
 +        fail($sformatf("the read-only writes were answered %0d to %0d cycles after the TAP starts, not across them", earliest, latest));
 +    forget_tables();
@@ -489,7 +497,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
  task automatic test_mbist();
      logic [31:0] bist;
      logic [31:0] status;
-@@ -1010,6 +1309,7 @@
+@@ -1010,6 +1317,7 @@
      write_error(ADDR_BIST_CTRL, 32'h1, "host start during the BIST");
      write_error(ADDR_LOOP + 16'h3C0, 32'h0, "table write during the BIST");
      write_error(ADDR_ORDER, 32'h1, "configuration write during the BIST");
@@ -497,7 +505,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      tap_bist_start();
      wait_core(40);
      expect_reg(ADDR_BIST_STATUS, (32'(1) << BIST_BUSY) | (32'(1) << BIST_TAP_REFUSED), 32'hF_FFFF,
-@@ -1048,6 +1348,9 @@
+@@ -1048,6 +1356,9 @@
      check_irq(STATUS_BIST_DONE, "BIST_DONE");
      forget_tables();
  
@@ -507,7 +515,7 @@ diff -ruN a/tb/fringe_tracker_tb_tests.svh b/tb/fringe_tracker_tb_tests.svh
      // reload, and the input resynchronizes for a frame
      prepare_case("workload_baseline", 4, 1'b0);
      start_checking(1'b1);
-@@ -1214,6 +1517,8 @@
+@@ -1214,6 +1525,8 @@
      wait_core(40);
      check_data_register(IR_MBIST_RESULT);
      expect_reg(ADDR_BIST_STATUS, 32'(1) << BIST_TAP_REFUSED, 32'hF_FFFF, "BIST_STATUS after a refused TAP start");
