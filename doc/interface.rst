@@ -1,8 +1,8 @@
 fringe_tracker interface
 ========================
 
-This document gives what is seen at the block's ports and registers. The
-function behind them is in the specification (``doc/spec.rst``).
+This document gives what is seen at the block's ports and registers in release
+1.1. The function behind them is in the specification (``doc/spec.rst``).
 
 Ports
 -----
@@ -160,9 +160,14 @@ A transfer gets ERROR, and has no effect, when:
 * it writes ``DUMPS_PER_FRAME`` with 0 or more than 64,
 * it writes ``CTRL`` with ``RUN`` set while ``TABLES_VALID`` would be clear, or
   while a BIST runs or starts in that core cycle,
-* it writes ``BIST_CTRL`` with ``START`` set while ``IDLE`` is clear.
+* it writes ``BIST_CTRL`` with ``START`` set while ``IDLE`` is clear,
+* it writes a read-only register (``ID``, ``CAPS``, ``NOFRINGE``,
+  ``FRAME_COUNT``, ``EXPONENT`` or ``BIST_STATUS``).
 
-Writes to read-only registers are ignored with an OKAY response.
+A write to a read-only register gets ERROR in every state of the block, so a
+host driver's wrong write shows on the bus. ``STATUS`` (write 1 to clear) and
+``BIST_CTRL`` (write only) are not read-only, and their writes get OKAY under
+the rules above. Every other write gets OKAY.
 
 The core's reset state reaches the slave through a synchronizer. A transfer
 whose address phase comes less than 3 ``clk_core`` cycles plus 2 ``clk_fabric``
@@ -184,8 +189,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x46540100
-     - block identity and version 1.0
+     - 0x46540101
+     - block identity and version 1.1
    * - 0x0004
      - ``CAPS``
      - RO
@@ -408,9 +413,37 @@ Meetings on one address or resource
      - the BIST runs and the write gets ERROR
    * - host write that sets ``RUN`` during a BIST
      - ERROR
+   * - write to a read-only register and any other cause of ERROR (core reset,
+       ``IDLE`` clear, a BIST running or starting, a bad size or address)
+     - ERROR, no effect
+   * - write to a read-only register and a BIST start, same core cycle
+     - the BIST runs and the write gets ERROR
    * - a third packet and a full output queue
      - replaces the waiting packet, ``OUT_OVERRUN`` set
    * - W1C of a sticky bit and its setting event in one cycle
      - the bit stays set
    * - TAP start during core reset
      - dropped; ``BIST_STATUS`` reads zero after the reset
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a metal-only ECO of the 1.0 layout, and its ports and register
+map are those of 1.0. Two things differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID``
+     - 0x46540100
+     - 0x46540101
+   * - write to ``ID``, ``CAPS``, ``NOFRINGE``, ``FRAME_COUNT``, ``EXPONENT``
+       or ``BIST_STATUS``
+     - OKAY, no effect
+     - ERROR, no effect
+
+A write that got ERROR in 1.0 still gets ERROR, and a write to any other
+register that got OKAY in 1.0 still gets OKAY.

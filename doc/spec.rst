@@ -10,7 +10,8 @@ a stream to the delay-line controller. A host configures the block over
 AHB-Lite, and a TAP runs the memory BIST and drives the chip's boundary
 register.
 
-The block is flat, in IHP SG13G2, with 13 single-port SRAM macros. Ports and
+The block is flat, in IHP SG13G2, with 13 single-port SRAM macros. This is
+release 1.1, a metal-only ECO of the release 1.0 layout. Ports and
 registers are specified in the interface document (``doc/interface.rst``). This
 document gives the function bit-accurately, so that the reference model in
 ``model/`` and the RTL can be compared word for word, and it derives the
@@ -431,6 +432,9 @@ handshake.
 * ``RUN`` can be set only together with or after ``TABLES_VALID``, and never
   while a BIST runs or in the cycle a BIST starts. Such a write gets ERROR and
   changes nothing.
+* A write to a register that the interface document marks read-only gets
+  ERROR and changes nothing, whatever else holds in that cycle (``IDLE``
+  clear, a BIST running or starting, or any other cause of ERROR).
 
 BIST
 ~~~~
@@ -750,11 +754,26 @@ cells, twice the first estimate, with the reason that the settings of synthesis
 alone can move the count by half (not measured here). It is not a target, and
 the check fails only above it.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the host register block alone. ``ID`` reads 0x46540101
+(version 1.1) instead of 0x46540100, and a write to a read-only register ends
+with ERROR where release 1.0 answered OKAY and ignored it, so that a host
+driver's wrong write shows on the bus. In the RTL a decode of the register
+index adds to the request's error term, and nothing else reads it, so the
+write still has no effect and every other response is as in 1.0. The change is
+made on the routed 1.0 layout with its spare cells, so the floorplan, sizes
+and budgets above are those of release 1.0.
+
 Verification
 ------------
 
 The reference model (``model/``) implements this document bit for bit and gives
 the expected corrections, baseline values, no-fringe bits and status for the
-generated cases in ``tests/cases/``. The self-checking top-level testbench is
+generated cases in ``tests/cases/``. For release 1.1 it also holds the register
+map with each register's access kind and gives the response of a host write,
+and the testbench takes its register addresses, the read-only list and the
+``ID`` value from the model. The self-checking top-level testbench is
 written from this document and the interface document, and its runs are listed
 in ``doc/design_review.rst`` against the review findings they cover.
