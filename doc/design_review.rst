@@ -281,3 +281,113 @@ so.
        (``make port-slack``).
      - the whole sign-off of the closed layout (``runs/007_closed_layout.rst``)
 
+Release 1.1
+-----------
+
+Release 1.1 answers a write to a read-only register with ERROR (``ID``,
+``CAPS``, ``NOFRINGE``, ``FRAME_COUNT``, ``EXPONENT``, ``BIST_STATUS``) and
+reads 0x46540101 from ``ID``. We reviewed the change for the cycles in which
+such a write meets another event of the host block. Each row names the run of
+the 1.1 testbench (the 1.0 bench with its ECO patch applied, run by ``make
+eco-bench``) and the failure message of the check that covers it. A message is
+quoted up to its first value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A read-only write reaches the core in the cycle a TAP BIST starts. An
+       error decode that shares terms with the start refusal of ``RUN`` could
+       refuse the start, or let the write through.
+     - moderate
+     - The read-only decode only adds to ``request_error``, and the BIST start
+       is decoded apart from it. The write gets ERROR and the BIST runs.
+     - ``+test=mbist``: 96 TAP starts, each met by a read-only write a quarter
+       of a core cycle later than the one before ("a write to read-only ... against
+       a TAP start got", "BIST_STATUS ... once a TAP start met a write to
+       read-only"). The answers span 4 cycles before to 20 cycles after
+       ``s_axis_tready`` falls, and the check fails unless they cross the start
+       ("the read-only writes were answered")
+   * - E2
+     - A host BIST start with read-only writes right behind it. The host
+       cannot put two transfers into one core cycle, so this is the nearest a
+       host start comes to a read-only write.
+     - minor
+     - As E1.
+     - ``+test=mbist`` ("read-only writes right behind a host BIST start got",
+       "BIST_STATUS behind a host start and read-only writes got")
+   * - E3
+     - A read-only write while the core is in reset.
+     - minor
+     - The slave refuses every transfer while the core is in reset, as in 1.0.
+     - ``+test=resets`` ("write of ... (FRAME_COUNT write while the core is in
+       reset) got")
+   * - E4
+     - A read-only write is the first transfer after a reset. After a core reset
+       the register index of the decode stage holds its reset value, which is
+       the index of ``ID``.
+     - moderate
+     - The index is loaded with every request, and the error term is formed
+       in the execute stage from the loaded index.
+     - ``+test=resets``: after both resets ("first access after the resets, a
+       write to ID, got"), after the fabric reset in mid-traffic ("first access
+       after the fabric reset, a write to CAPS, got"), after the core reset in
+       mid-traffic and after every core reset of ``+test=access`` and
+       ``+test=mbist`` ("write ... to read-only ... behind a core reset release
+       got")
+   * - E5
+     - A read-only write back to back with a table access, the response of
+       one taken for the other.
+     - moderate
+     - Register and table answers leave the execute stage on separate terms.
+     - ``+test=access`` while ``IDLE`` is set ("transfer ... among read-only
+       writes and table accesses got", "loop words read ... between read-only
+       writes") and while running ("... table accesses while running got")
+   * - E6
+     - A read-only write together with another cause of ERROR: ``IDLE``
+       clear, a BIST running, a bad size or a misaligned address.
+     - minor
+     - ERROR either way, and none of the causes masks another.
+     - ``+test=access`` ("read-only register while running", "read-only
+       register while draining", "a read-only write of size",
+       "misaligned read-only write"), ``+test=mbist`` ("read-only register
+       during the BIST")
+   * - E7
+     - A write that 1.0 answered OKAY, to ``STATUS``, ``BIST_CTRL`` or another
+       writable register, is refused in 1.1.
+     - moderate
+     - ``STATUS`` and ``BIST_CTRL`` are not in the read-only decode.
+     - ``+test=access`` (every register written once while ``IDLE`` is set,
+       "write of ... got"), and every ERROR and OKAY check of the 1.0 bench
+   * - E8
+     - ``ID`` still reads the 1.0 value.
+     - minor
+     - The identity constant changes with the decode.
+     - every run ("read of 0000 (ID) returned")
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make eco-bench``
+     - bench 15 of 15 items passed (the ten runs, the instance, three clocks, the
+       reset share)
+   * - ``make eco-function``, mutants of the design's own bench
+     - 29 of 30 (96.7%), 18 of 20 in control logic (90.0%), bars 26 and 14
+   * - ``make eco-function``, with the second bench
+     - 30 of 30 (2 more proved equivalent), 19 of 20 in control logic
+
+The mutants' survivors are those of release 1.0: the bank's ``macro_men``
+without reset (caught by ``+test=resets_inside`` of the second bench), the
+request synchronizer's output stage without reset (hidden from both benches by
+a reset of the specified length) and ``!second_operation`` stuck at 0 in the
+BIST (caught by ``+test=mbist_fault``). The draw of sign-off's mutants did not
+touch the read-only decode of release 1.1, so these figures do not measure the
+new checks.
