@@ -1,5 +1,5 @@
 --- a/rtl/ft_host.sv	2026-12-23 15:09:35.209523753 +0000
-+++ b/rtl/ft_host.sv	2026-12-23 15:09:35.339583287 +0000
++++ b/rtl/ft_host.sv	2026-12-23 16:05:13.317991592 +0000
 @@ -55,7 +55,7 @@
      input  logic [19:0] bist_status
  );
@@ -9,31 +9,42 @@
      localparam int          TPL      = 32 / LANES;
  
      localparam logic [3:0] INDEX_ID               = 4'd0;
-@@ -127,6 +127,7 @@
-     logic request_error;
-     logic write_accepted;
-     logic table_issue;
+@@ -343,11 +343,24 @@
+     end
+ 
+     // RESPONSE
++    // Release 1.1 answers a write to a read-only register with ERROR, and ID reads its new
++    // value. Both are written as overrides of two response bits for a register access,
++    // because the change was made in metal on the released layout and touches nothing else.
+     logic table_answer;
+     logic register_answer;
+-
+-    assign table_answer    = table_waiting && (table_ack || table_timeout);
+-    assign register_answer = execute && !table_issue;
++    logic register_access;
 +    logic read_only;
++    logic read_only_access;
++    logic identity_access;
++
++    assign table_answer     = table_waiting && (table_ack || table_timeout);
++    assign register_answer  = execute && !table_issue;
++    assign register_access  = execute && select_register;
++    assign read_only        = (register_index == INDEX_ID) || (register_index == INDEX_CAPS) ||
++                              (register_index == INDEX_NOFRINGE) || (register_index == INDEX_FRAME_COUNT) ||
++                              (register_index == INDEX_EXPONENT) || (register_index == INDEX_BIST_STATUS);
++    assign read_only_access = register_access && read_only;
++    assign identity_access  = register_access && (register_index == INDEX_ID);
  
-     assign select_table   = select_loop || select_phasor;
-     assign write_register = execute && select_register && core_req_write;
-@@ -134,6 +135,9 @@
-     assign dumps_bad      = (core_req_wdata[6:0] == 7'd0) || (core_req_wdata[6:0] > 7'd64);
-     assign run_refused    = core_req_wdata[0] && (!core_req_wdata[1] || bist_busy || bist_starting);
-     assign start_refused  = core_req_wdata[0] && !idle;
-+    assign read_only      = (register_index == INDEX_ID) || (register_index == INDEX_CAPS) ||
-+                            (register_index == INDEX_NOFRINGE) || (register_index == INDEX_FRAME_COUNT) ||
-+                            (register_index == INDEX_EXPONENT) || (register_index == INDEX_BIST_STATUS);
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -363,6 +376,10 @@
+                 core_resp_error <= table_spoiled || bist_starting || bist_busy || !table_ack;
+                 core_resp_rdata <= table_phasor ? tbl_phasor_rdata : tbl_loop_rdata;
+             end
++            if (read_only_access)
++                core_resp_error <= core_req_write;
++            if (identity_access)
++                core_resp_rdata[0] <= !core_req_write;
+         end
+     end
  
-     always_comb begin
-         request_error = 1'b0;
-@@ -142,6 +146,9 @@
-         if (select_table && !idle)
-             request_error = 1'b1;
-         if (select_register && core_req_write) begin
-+            // Release 1.1: a write to a read-only register ends with ERROR.
-+            if (read_only)
-+                request_error = 1'b1;
-             if (write_config && !idle)
-                 request_error = 1'b1;
-             if (register_index == INDEX_DUMPS && dumps_bad)
