@@ -585,8 +585,9 @@ bench-sim:
 
 # SIGN-OFF
 # Everything from a clean checkout to the filled GDS and the views, the project's own checks, and
-# the whole sign-off run. Its failures are the open items in signoff/pending. SIGNOFF_ARGS passes
-# options to the whole run, such as --record.
+# the whole sign-off run, for release 1.0 and then for the ECO of 1.1 (eco/eco.mk). Their failures
+# are the open items in signoff/pending. SIGNOFF_ARGS passes options to both whole runs, such as
+# --record.
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
@@ -594,6 +595,7 @@ signoff: gds views
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # CI

@@ -230,3 +230,36 @@ eco-signoff: $(ECO_SYNTH) $(ECO_BUILD)/final.gds eco-views
 	done; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(ECO_NAME) || status=1; \
 	exit $$status
+
+# The worst setup and hold path through the nets of the change, by mode and corner.
+define eco_changed_timing
+$$(eval $$(call eco_stamp,changed_timing_$(1)_$(2),$(ECO_BUILD)/final.odb $(ECO_BUILD)/final_$(2).spef eco/changed_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(PNR_HOOK)))
+$(ECO_BUILD)/reports/changed_timing_$(1)_$(2).rpt: $(ECO_STAMPS)/changed_timing_$(1)_$(2)
+	$$(call eco_stage,changed_timing_$(1)_$(2),FLOW_BUILD=$(ECO_BUILD) FLOW_MODE=$(1) FLOW_CORNER=$(2) $$(call pnr_run,eco/changed_timing.tcl))
+	@head -n 1 $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call eco_changed_timing,$(mode),$(corner)))))
+
+.PHONY: eco-changed-timing
+eco-changed-timing: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_BUILD)/reports/changed_timing_$(mode)_$(corner).rpt))
+
+# The patched reference model's self-test on every case.
+.PHONY: eco-model-check
+eco-model-check: eco-sources
+	cd $(ECO_SRC) && python3 -m model.selftest $(abspath $(wildcard tests/cases/*/))
+
+# CI runs the model and the bench of 1.1 with its mutants as well.
+CI_STEPS += eco-model-check eco-function
+
+.PHONY: eco-help
+eco-help:
+	@echo "make eco-sources      the sources of 1.1: rtl/, tb/, model/, tests/gate/ with eco/*.patch"
+	@echo "make eco-synth        synthesis of the patched RTL, for the equivalence proof"
+	@echo "make eco-layout       the ECO stage on the routed 1.0 database"
+	@echo "make eco-gds          GDS of 1.1 with the fill redone round changed metal"
+	@echo "make eco-views        hand-off views of 1.1; eco-refresh-views copies LEF and Liberty"
+	@echo "make eco-view-changes each view of 1.1 against 1.0's"
+	@echo "make eco-changed-timing  worst paths through the change by mode and corner"
+	@echo "make eco-bench        the bench of 1.1; eco-function adds its mutants"
+	@echo "make eco-model-check  the patched model's self-test"
+	@echo "make eco-signoff      the project's checks and the whole sign-off of 1.1"

@@ -27,14 +27,23 @@ margin = $margin.to_f
 # CHANGED METAL
 # Drawn metal of each fill layer that differs from the start's, grown by the margin. Start fill
 # that touches it goes, and the area it leaves is filled again.
+# The start's layers are read flat: from a layout of its own, a deep layer would bring the
+# start's whole hierarchy into the fill layout.
+def start_input(start, number, datatype)
+  flat
+  layer = start.input(number, datatype)
+  deep
+  layer
+end
+
 def changed_area(number, start, margin)
   drawn = input(number, 0) + input(number, 2)
-  before = start.input(number, 0) + start.input(number, 2)
+  before = start_input(start, number, 0) + start_input(start, number, 2)
   (drawn ^ before).sized(margin)
 end
 
 def kept_and_refill(number, start, area)
-  old_fill = start.input(number, 22)
+  old_fill = start_input(start, number, 22)
   taken = old_fill.interacting(area)
   [old_fill - taken, (area + taken).merged]
 end
