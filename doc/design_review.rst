@@ -286,8 +286,8 @@ Release 1.1
 
 Release 1.1 answers a write to a read-only register with ERROR (``ID``,
 ``CAPS``, ``NOFRINGE``, ``FRAME_COUNT``, ``EXPONENT``, ``BIST_STATUS``) and
-reads 0x46540101 from ``ID``. We reviewed the change for the cycles in which
-such a write meets another event of the host block. Each row names the run of
+reads 0x46540101 from ``ID``. The rows below are the cycles in which such a
+write meets another event of the host block. Each row names the run of
 the 1.1 testbench (the 1.0 bench with its ECO patch applied, run by ``make
 eco-bench``) and the failure message of the check that covers it. A message is
 quoted up to its first value.
@@ -306,8 +306,9 @@ quoted up to its first value.
        error decode that shares terms with the start refusal of ``RUN`` could
        refuse the start, or let the write through.
      - moderate
-     - The read-only decode only adds to ``request_error``, and the BIST start
-       is decoded apart from it. The write gets ERROR and the BIST runs.
+     - The read-only term overrides the error bit of a register access and
+       shares no term with the BIST start decode. The write gets ERROR and
+       the BIST runs.
      - ``+test=mbist``: 96 TAP starts, each met by a read-only write a quarter
        of a core cycle later than the one before ("a write to read-only ... against
        a TAP start got", "BIST_STATUS ... once a TAP start met a write to
@@ -333,8 +334,8 @@ quoted up to its first value.
        the register index of the decode stage holds its reset value, which is
        the index of ``ID``.
      - moderate
-     - The index is loaded with every request, and the error term is formed
-       in the execute stage from the loaded index.
+     - The index is loaded with every request, and the read-only term is
+       formed in the execute stage from the loaded index.
      - ``+test=resets``: after both resets ("first access after the resets, a
        write to ID, got"), after the fabric reset in mid-traffic ("first access
        after the fabric reset, a write to CAPS, got"), after the core reset in
@@ -368,7 +369,8 @@ quoted up to its first value.
    * - E8
      - ``ID`` still reads the 1.0 value.
      - minor
-     - The identity constant changes with the decode.
+     - Bit 0 of a register read of index 0 is overridden to 1, and the
+       identity constant changes with it.
      - every run ("read of 0000 (ID) returned")
 
 .. list-table::

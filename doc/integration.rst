@@ -307,3 +307,27 @@ mode from it. Its setup arcs at ``rst_core_n`` and ``rst_fabric_n`` therefore ho
 path that bypasses the reset synchronizers, which is longer than any functional one. In
 functional mode the chip should treat both resets as asynchronous, as the section Resets says.
 
+
+Release 1.1
+-----------
+
+Release 1.1 changes two answers of the host port, as *fringe_tracker interface* describes: a
+write to a read-only register ends with ERROR, and ``ID`` reads 0x46540101. It was made as a
+metal-only ECO on the routed database of release 1.0, with twelve of the spare gates that the
+layout placed for this. No cell was added, removed, moved or resized, and the pins, the outline,
+the supply pins and the keep-out are those of 1.0 (run record *Release 1.1*).
+
+What the chip takes anew for 1.1:
+
+- the netlist, the GDS and the parasitics of each corner, as built from the ECO's database;
+- the Liberty views of each corner, committed in ``views/eco1/``. No port path passes the
+  change, but the new wires add capacitance to their neighbours and one clock leaf net was
+  routed again, so some arcs moved: at slow by up to 34 ps (setup of ``scan_in[2]``) and 7 ps
+  (setup of ``rst_core_n``), and by 2 ps or less at the AHB pins;
+- the LEF in ``views/eco1/``, whose routing obstructions differ from 1.0's by a few rectangles
+  where the block's wires changed. Its outline, pins, supply pins and keep-out are those of 1.0.
+
+What the chip need not change: the floorplan and the block's place, the pin connections, the
+supply straps over the block, the GDS outline and keep-out, the SDC of each mode and the scan
+order file (each equal to 1.0's past its header line), the TAP instructions and the BIST
+procedure.

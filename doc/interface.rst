@@ -2,7 +2,7 @@ fringe_tracker interface
 ========================
 
 This document gives what is seen at the block's ports and registers in release
-1.1. The function behind them is in the specification (``doc/spec.rst``).
+1.1. The function behind them is in *fringe_tracker specification*.
 
 Ports
 -----

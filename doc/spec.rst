@@ -761,8 +761,9 @@ Release 1.1 changes the host register block alone. ``ID`` reads 0x46540101
 (version 1.1) instead of 0x46540100, and a write to a read-only register ends
 with ERROR where release 1.0 answered OKAY and ignored it, so that a host
 driver's wrong write shows on the bus. In the RTL a decode of the register
-index adds to the request's error term, and nothing else reads it, so the
-write still has no effect and every other response is as in 1.0. The change is
+index overrides the error bit of a register access's response, and bit 0 of
+a read of ``ID`` likewise. Nothing else reads the decode, so the write still
+has no effect and every other response is as in 1.0. The change is
 made on the routed 1.0 layout with its spare cells, so the floorplan, sizes
 and budgets above are those of release 1.0.
 

@@ -263,3 +263,14 @@ eco-help:
 	@echo "make eco-bench        the bench of 1.1; eco-function adds its mutants"
 	@echo "make eco-model-check  the patched model's self-test"
 	@echo "make eco-signoff      the project's checks and the whole sign-off of 1.1"
+
+# Global and window density by layer in the GDS of 1.1, as fill-density gives them for 1.0.
+.PHONY: eco-fill-density
+eco-fill-density:
+	$(DENSITY_PYTHON) scripts/fill_density.py $(ECO_BUILD)/final.gds --top $(TOP) --out $(ECO_BUILD)/reports/density.rpt
+
+# What the GDS of 1.1 changed against 1.0's, by layer.
+.PHONY: eco-gds-changes
+eco-gds-changes:
+	$(DENSITY_PYTHON) eco/gds_changes.py $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(TOP) \
+		--layer-map $(PLATFORM)/sg13g2.map --report $(ECO_BUILD)/reports/gds_changes.rpt

@@ -80,8 +80,12 @@ def main():
     after = instances(changed, top_changed)
     moved_instances = {"added": after - before, "removed": before - after}
     layers_of = {}
+    # Fill is compared by its area below, since the fill of the change holds the start's fill as
+    # plain shapes.
     for kind, counter in moved_instances.items():
         for (name, _), count in counter.items():
+            if "_FILL" in name:
+                continue
             layout = changed if kind == "added" else start
             if name not in layers_of:
                 layers_of[name] = instance_layers(layout, layout.cell(name))
@@ -101,7 +105,19 @@ def main():
         for layer_index in layout.layer_indexes():
             info = layout.get_info(layer_index)
             layer_keys.add((info.layer, info.datatype))
+    fill_area = {}
     for layer, datatype in sorted(layer_keys):
+        if datatype == 22:
+            regions = []
+            for layout, top in ((start, top_start), (changed, top_changed)):
+                index = layout.find_layer(layer, datatype)
+                region = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
+                regions.append(region.merged())
+            dbu = start.dbu
+            fill_area[(layer, datatype)] = ((regions[1] - regions[0]).area() * dbu * dbu,
+                                            (regions[0] - regions[1]).area() * dbu * dbu,
+                                            regions[0].area() * dbu * dbu)
+            continue
         counts = []
         for layout, top in ((start, top_start), (changed, top_changed)):
             index = layout.find_layer(layer, datatype)
@@ -114,6 +130,10 @@ def main():
         if added[key] or removed[key]:
             name = names.get(key, "")
             lines.append(f"{name + ' ' + str(key[0]) + '/' + str(key[1]):<16} {added[key]:>8} {removed[key]:>8}")
+    lines.append(f"{'fill':<16} {'added um2':>10} {'removed um2':>12} {'start um2':>12}")
+    for key, (gained, lost, total) in sorted(fill_area.items()):
+        name = names.get((key[0], 0), "")
+        lines.append(f"{name + ' ' + str(key[0]) + '/' + str(key[1]):<16} {gained:>10.1f} {lost:>12.1f} {total:>12.0f}")
     text = "\n".join(lines)
     print(text)
     if args.report:

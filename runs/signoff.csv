@@ -19,3 +19,23 @@ fringe_tracker,sustained_frame_lane_cycles,30720
 fringe_tracker,synth_cells,42021
 fringe_tracker,timed_endpoints,51006
 fringe_tracker,wire_length_um,3.32004e+06
+fringe_tracker_eco1,bench_frame_cycles,15360
+fringe_tracker_eco1,bench_lanes,2
+fringe_tracker_eco1,bench_latency_cycles,15462
+fringe_tracker_eco1,bench_sustained_from_ns,493548
+fringe_tracker_eco1,bench_sustained_to_ns,749471
+fringe_tracker_eco1,cell_area_um2,936383
+fringe_tracker_eco1,core_area_um2,2.46972e+06
+fringe_tracker_eco1,die_area_um2,2.4902e+06
+fringe_tracker_eco1,excepted_endpoints,2667
+fringe_tracker_eco1,exceptions,22
+fringe_tracker_eco1,hold_slack_ns,0.108905
+fringe_tracker_eco1,latency_tail_cycles,102
+fringe_tracker_eco1,max_delays_ns,93.333
+fringe_tracker_eco1,period_ns,8.333
+fringe_tracker_eco1,power_mw,73.3954
+fringe_tracker_eco1,setup_slack_ns,0.434106
+fringe_tracker_eco1,sustained_frame_lane_cycles,30720
+fringe_tracker_eco1,synth_cells,42101
+fringe_tracker_eco1,timed_endpoints,51006
+fringe_tracker_eco1,wire_length_um,3.32396e+06
