@@ -1,0 +1,254 @@
+Release 1.1
+===========
+
+Release 1.1 answers a write to a read-only register (``ID``, ``CAPS``, ``NOFRINGE``,
+``FRAME_COUNT``, ``EXPONENT``, ``BIST_STATUS``) with ERROR, and ``ID`` reads 0x46540101. It is a
+metal-only ECO on the routed and filled database of release 1.0 (``final.odb`` of run 11h,
+rebuilt by every ``make signoff``), made by the scripted stage ``eco/layout.tcl`` with twelve of
+the spare gates that the layout placed for this. Release 1.0 stays buildable as released, and
+``make signoff`` signs off both: 1.0 with ``signoff/fringe_tracker.toml``, then 1.1 with
+``signoff/fringe_tracker_eco1.toml``.
+
+The change
+----------
+
+The RTL change (``eco/rtl.patch``) adds two terms at the D pins of two response registers of
+``ft_host``. A register access is answered in the cycle after ``execute``, and for such an
+access both registers' next state in 1.0 is 0, so a mux on each term gives the new one:
+
+- ``core_resp_error`` takes ``core_req_write`` when ``execute``, ``select_register`` and the
+  read-only decode of ``register_index`` hold;
+- ``core_resp_rdata[0]`` takes ``!core_req_write`` when ``execute``, ``select_register`` and
+  ``register_index == 0`` hold.
+
+A first RTL patch added the read-only term to ``request_error``. That is the same function in
+every state the address decode reaches, but ``request_error`` also gates ``table_issue``, and
+sign-off's ``equiv`` compares each register's next state from any start state: with
+``select_register`` and ``select_table`` both set, which no address gives, 89 registers of the
+table access and the response differed (run 15a, the first whole sign-off of the ECO). The RTL of 1.1 therefore writes
+the change as the two overrides above, which are exactly the metal patch.
+
+The read-only decode is ``index[3] ? (index[1] ? index[0] : index[2]) : !(index[2] || index[1])``.
+The stage finds the seven registers it reads and the two it feeds by their names, takes the
+free spares (those whose inputs all lie on the spare tie nets), gives each gate of the change
+the nearest free spare of its kind, and then keeps single moves and swaps while they shorten the
+estimated wire (2,897 um in the end).
+
+.. list-table:: Spares used (``build/eco1/reports/eco_change.rpt``, run 15)
+   :header-rows: 1
+
+   * - gate of the change
+     - spare
+     - group, place (um)
+   * - ``not_selected`` = !(execute & select_register)
+     - ``spare_108_0_nand2_1``
+     - 108, (1215.84, 179.55)
+   * - ``index21_low`` = !(index[2] | index[1])
+     - ``spare_107_0_nor2_1``
+     - 107, (1321.44, 255.15)
+   * - ``index3_read_only`` = index[1] ? index[0] : index[2]
+     - ``spare_14_0_mux2_1``
+     - 14, (1280.64, 387.45)
+   * - ``read_only``
+     - ``spare_107_0_mux2_1``
+     - 107, (1322.40, 251.37)
+   * - ``writable`` = !read_only
+     - ``spare_107_0_inv_2``
+     - 107, (1323.36, 255.15)
+   * - ``read_only_access``
+     - ``spare_108_0_nor2_1``
+     - 108, (1217.76, 179.55)
+   * - ``error_next``, into ``core_resp_error``/D
+     - ``spare_108_0_mux2_1``
+     - 108, (1225.92, 175.77)
+   * - ``index30_low`` = !(index[3] | index[0])
+     - ``spare_14_0_nor2_1``
+     - 14, (1273.92, 379.89)
+   * - ``not_id``
+     - ``spare_14_0_nand2_1``
+     - 14, (1272.00, 379.89)
+   * - ``id_access``
+     - ``spare_13_0_nor2_1``
+     - 13, (1131.84, 376.11)
+   * - ``read`` = !core_req_write
+     - ``spare_108_0_inv_2``
+     - 108, (1215.36, 175.77)
+   * - ``rdata0_next``, into ``core_resp_rdata[0]``/D
+     - ``spare_13_0_mux2_1``
+     - 13, (1128.00, 391.23)
+
+The registers lie between x = 1142 and 1309 um and y = 170 and 375 um, and groups 13, 14, 107
+and 108 are the nearest of the 125. No tie cell was needed: the change takes no constant. Four
+tie nets lost all their loads; their tie cells stay in place with their output on a net of no
+load, as the unused spare gates stand with open outputs.
+
+Nets and wires
+--------------
+
+The change touches 31 nets: the twelve new ``eco_*`` nets, the outputs of the seven registers
+it reads (``u_host.execute``, ``u_host.select_register``, ``u_host.register_index[3:0]``,
+``u_host_cdc.core_req_write``), the former next states of the two response registers
+(``_34519_``, ``_01439_``) and ten spare tie nets. Each loses its wire and is routed again.
+
+The router moves wires of other nets to make way, and mends what it finds elsewhere. Routed
+plainly, the change moved 37 other nets, some 750 um away, two clock nets among them; with
+``set_dont_touch`` on the others it still moved 23. The stage therefore holds every other net:
+it detaches its wire, draws the wire's shapes as special wiring, which the router never moves,
+and attaches the wire again after the route (54,745 nets). A held wire on Metal1 or Metal2 over
+a pin of a spare in use shut the pin in (DRT-0073), so the five nets with such a wire stay free;
+three of them were moved (``net9772``, ``net9773``, ``u_host_cdc.core_req_wdata[14]``). The
+detailed route took 2 s and ended with no violation and no antenna violation (``check_antennas``:
+0 nets). The whole stage takes about 30 s.
+
+Run 15a also failed ``lvs``: the first fill script read 1.0's layers as deep layers of a second
+layout, which wrote that layout's whole cell tree into the fill layout, so the GDS held every
+cell twice (99,405 cells "only in the GDS"). The start's layers are now read flat.
+
+The metal fill of 1.0 stays wherever metal did not change (``eco/fill.drc``). Round each
+changed shape of a fill layer, grown by 5 um, the old fill is taken out and drawn again by 1.0's
+rules. The base layers have no fill and their shapes are those of 1.0.
+
+.. list-table:: The GDS of 1.1 against 1.0's (``make eco-gds-changes``, run 15)
+   :header-rows: 1
+
+   * - layer
+     - shapes added
+     - shapes removed
+   * - Metal1, Via1
+     - 20, 20
+     - 12, 12
+   * - Metal2, Via2
+     - 317, 123
+     - 142, 40
+   * - Metal3, Via3
+     - 391, 87
+     - 95, 10
+   * - Metal4, Via4
+     - 224, 48
+     - 19, 2
+   * - Metal5, TopVia1, TopMetal1
+     - 110, 2, 3
+     - 3, 0, 0
+   * - fill on Metal2, Metal3, Metal4, Metal5 (um2)
+     - 66.6, 15.8, 312.2, 153.2
+     - 203.0, 461.4, 1,536.2, 957.2
+
+No other layer differs, no cell below the top is drawn differently, and the top cell holds the
+same cell instances; only via and fill instances differ. The kept fill is written as plain
+shapes, so the fill pattern cell of TopMetal1 is gone from the GDS while its shapes are all
+there.
+
+Timing through the change
+-------------------------
+
+``make eco-changed-timing`` times the paths through the ``eco_*`` nets, one mode and corner a
+session, on the ECO's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - hold at slow
+     - setup at fast
+     - hold at fast
+   * - ``func``, ``mbist``
+     - +0.583 ns
+     - +1.070 ns
+     - +5.434 ns
+     - +0.372 ns
+   * - ``shift``
+     - +42.250 ns
+     - +1.070 ns
+     - +47.101 ns
+     - +0.372 ns
+
+The setup path runs from a lane's ``valid7`` register through 1.0's error logic into
+``core_resp_error``, whose slack fell from +1.856 ns to +0.583 ns: the mux in group 108 lies
+170 um from the register and drives 88 fF. The hold path runs from ``register_index[0]`` to
+``core_resp_rdata[0]``. The block's worst slacks are unchanged.
+
+Before and after
+----------------
+
+.. list-table:: 1.0 (run 14) and 1.1 (run 15), whole sign-off
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup, ``func`` and ``mbist`` at slow
+     - +0.434 ns
+     - +0.434 ns
+   * - hold at fast (at slow)
+     - +0.109 ns (+0.337 ns)
+     - +0.109 ns (+0.337 ns)
+   * - static drop, VDD and VSS
+     - 0.590%, 0.464%
+     - 0.590%, 0.464%
+   * - power, sustained workload
+     - 73.393 mW
+     - 73.395 mW
+   * - DRC
+     - TM2.c alone (``tool:`` row)
+     - TM2.c alone (``tool:`` row)
+   * - LVS
+     - clean
+     - clean, 99,405 instances, 55,772 nets
+   * - antenna
+     - 0 nets
+     - 0 nets
+   * - signal wire
+     - 3,320,043 um
+     - 3,323,962 um
+   * - least 800 um window, Metal1 to Metal5
+     - 33.41, 35.28, 37.04, 34.71, 39.54%
+     - 33.41, 35.28, 37.01, 34.56, 39.54%
+   * - global density, Metal4 and TopMetal1
+     - 39.06%, 31.92%
+     - 39.02%, 31.92%
+   * - ``tdo_oe`` after the falling edge of ``tck``
+     - 1.705 ns
+     - 1.705 ns
+   * - memory BIST on the netlist
+     - pass within 11,823 core cycles
+     - pass within 11,823 core cycles
+
+``frozen`` passed all seven items (ports, placement, base layers, clock tree, pins, pin order,
+outline) with ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
+``nets_rerouted`` at 34, within the goal of 36 (the 31 nets of the change and the five left free
+over the spares' pins). ``equiv`` proved the ECO's netlist equal to the patched RTL synthesized,
+and ``rtl`` matched it to the patched RTL, 589 of 25,119 points by random cycles as in 1.0.
+
+The bench of 1.1
+----------------
+
+The bench of 1.1 is the 1.0 bench with ``eco/bench.patch``; the review table of the change is
+in *Design review*, section Release 1.1. It passes all ten runs. Sign-off's mutants of the
+patched design were caught 29 of 30 and 18 of 20 in control logic by the design's own bench
+(bars 26 and 14), and 30 of 30 and 19 of 20 with the second bench; the survivors are those of
+1.0 (``008_release_1_0.rst``). The draw does not reach the lines of the change, so seven
+mutants of the change were also made by hand and run through the bench (``--only
+design,bench``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant of the 1.1 RTL
+     - result
+   * - read-only decode stuck at 0
+     - caught (resets: "first access after the resets, a write to ID, got OKAY")
+   * - ``CAPS`` left out of the decode
+     - caught (resets: "a write to CAPS, got OKAY")
+   * - ``STATUS`` added to the decode
+     - caught (workload: "write of 00000800 to 000c got ERROR")
+   * - ``BIST_CTRL`` added to the decode
+     - caught (access: "write of 00000000 to 0038 got ERROR")
+   * - ERROR on reads of read-only registers too
+     - caught (workload: "read of 0004 got ERROR")
+   * - the ``ID`` override of bit 0 removed
+     - survives, and is equivalent: the identity constant of 1.1 gives the same bit on a
+       register read of index 0, and no other answer reads it
+   * - bit 0 set to 1 on a write to ``ID`` too
+     - survived the first bench; the bench now checks that a register write answers with zero
+       read data, as 1.0 does
