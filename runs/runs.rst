@@ -5,9 +5,10 @@ One row per run of the flow. Timing is at the slow corner (1.08 V, 125 C) with 5
 the specified uncertainty, in the ``func`` mode. Placed figures use ideal clocks, so hold before
 the clock tree is not a sign-off figure. Area is the synthesized standard-cell area.
 
-``signoff.csv`` holds the main figures of run 12's whole sign-off, the release. The sign-off
-command wrote it (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout), and later whole
-runs are held to it within 2%. Rows 5 to 8 give the synthesis of the frozen RTL (commit
+``signoff.csv`` holds the main figures of run 12's whole sign-off of 1.0 and of run 15's of
+1.1. The sign-off command wrote them (``SIGNOFF_ARGS=--record``, from a clean checkout for 1.0
+and from the working checkout of commit 0ac62e8, with only documents changed, for 1.1), and
+later whole runs are held to them within 2%. Rows 5 to 8 give the synthesis of the frozen RTL (commit
 2cf730f), 40,578 logic and 42,034 cells in all.
 
 .. list-table::
@@ -205,3 +206,27 @@ runs are held to it within 2%. Rows 5 to 8 give the synthesis of the frozen RTL 
      - 42,021 synthesized, 44,045 logic after layout
      - 936,383 (sign-off)
      - ``008_release_1_0.rst``
+   * - 15a
+     - 4f3401d
+     - 2
+     - 1.1: first whole sign-off of the ECO, FAIL on ``equiv`` (89 registers differ from unreached decode states) and ``lvs`` (the fill layout held a second copy of every cell)
+     - +0.434 (sign-off)
+     - 0
+     - +0.109
+     - none
+     - 0 router
+     - 44,045 logic, 12 spares used
+     - 936,383 (sign-off)
+     - ``009_release_1_1.rst``
+   * - 15
+     - 0ac62e8
+     - 2
+     - 1.1: the ECO with the RTL as its exact patch and the fill fixed, whole sign-off with ``--record``: OPEN on TM2.c alone (31 passed), ``frozen`` 0 cells changed, 34 nets rerouted
+     - +0.434 (sign-off)
+     - 0
+     - +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 42,101 synthesized (patched RTL), 44,045 logic after layout
+     - 936,383 (sign-off)
+     - ``009_release_1_1.rst``
