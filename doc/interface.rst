@@ -167,7 +167,10 @@ A transfer gets ERROR, and has no effect, when:
 A write to a read-only register gets ERROR in every state of the block, so a
 host driver's wrong write shows on the bus. ``STATUS`` (write 1 to clear) and
 ``BIST_CTRL`` (write only) are not read-only, and their writes get OKAY under
-the rules above. Every other write gets OKAY.
+the rules above. Every other write gets OKAY. The core answers a register
+write with zero read data on ``ahb_hrdata``, with OKAY or ERROR, as in release
+1.0. An ERROR that the slave gives on its own (a bad size or alignment, or a
+core reset) keeps the data of the core's last answer on ``ahb_hrdata``.
 
 The core's reset state reaches the slave through a synchronizer. A transfer
 whose address phase comes less than 3 ``clk_core`` cycles plus 2 ``clk_fabric``
