@@ -250,5 +250,6 @@ design,bench``):
      - survives, and is equivalent: the identity constant of 1.1 gives the same bit on a
        register read of index 0, and no other answer reads it
    * - bit 0 set to 1 on a write to ``ID`` too
-     - survived the first bench; the bench now checks that a register write answers with zero
-       read data, as 1.0 does
+     - survived the first bench of 1.1. The bench now checks that the core answers a register
+       write with zero read data, as 1.0 does, and catches it (access: "write of b9abfefe to
+       0000 returned data 00000001, not zero")
