@@ -274,3 +274,9 @@ eco-fill-density:
 eco-gds-changes:
 	$(DENSITY_PYTHON) eco/gds_changes.py $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(TOP) \
 		--layer-map $(PLATFORM)/sg13g2.map --report $(ECO_BUILD)/reports/gds_changes.rpt
+
+# Picture of the host block round the change, for the run record.
+.PHONY: eco-picture
+eco-picture:
+	$(call eco_stage,picture,FLOW_BUILD=$(ECO_BUILD) $(call picture_run,eco/picture.tcl))
+	convert $(ECO_BUILD)/eco_change.png -resize 800x -colors 256 runs/eco1_change.png

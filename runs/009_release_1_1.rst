@@ -85,6 +85,13 @@ load, as the unused spare gates stand with open outputs.
 Nets and wires
 --------------
 
+.. figure:: eco1_change.png
+   :width: 560
+
+   The host block round the change in run 15's ECO database (``make eco-picture``): the new
+   wires alone, which run round the SRAM macro between the registers and the spare groups. The
+   area is 1,080 to 1,400 um in x and 130 to 430 um in y.
+
 The change touches 31 nets: the twelve new ``eco_*`` nets, the outputs of the seven registers
 it reads (``u_host.execute``, ``u_host.select_register``, ``u_host.register_index[3:0]``,
 ``u_host_cdc.core_req_write``), the former next states of the two response registers
