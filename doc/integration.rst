@@ -321,9 +321,10 @@ What the chip takes anew for 1.1:
 
 - the netlist, the GDS and the parasitics of each corner, as built from the ECO's database;
 - the Liberty views of each corner, committed in ``views/eco1/``. No port path passes the
-  change, but the new wires add capacitance to their neighbours and one clock leaf net was
-  routed again, so some arcs moved: at slow by up to 34 ps (setup of ``scan_in[2]``) and 7 ps
-  (setup of ``rst_core_n``), and by 2 ps or less at the AHB pins;
+  changed nets, but some arcs moved: at slow by up to 34 ps (setup of ``scan_in[2]``), 7 ps
+  (the setup arc of ``rst_core_n``) and 2 ps or less at the AHB pins. The new wires add
+  capacitance to their neighbours; the cause of the ``scan_in[2]`` shift, whose path runs
+  along the east edge far from the change, was not traced;
 - the LEF in ``views/eco1/``, whose routing obstructions differ from 1.0's by a few rectangles
   where the block's wires changed. Its outline, pins, supply pins and keep-out are those of 1.0.
 

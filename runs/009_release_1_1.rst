@@ -260,3 +260,85 @@ design,bench``):
      - survived the first bench of 1.1. The bench now checks that the core answers a register
        write with zero read data, as 1.0 does, and catches it (access: "write of b9abfefe to
        0000 returned data 00000001, not zero")
+
+Run 16: the release
+-------------------
+
+Run 16 built commit e73782c from a clean clone beside the locked limits, with an empty build
+folder, and ran ``make signoff`` (1.0, then 1.1), then ``signoff run ... --release`` on each
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``--release``
+   * - ``fringe_tracker`` (1.0)
+     - ``SIGNOFF OPEN``, 31 passed, ``drc`` open on TM2.c, ``record`` 22 of 22
+     - @R10@
+   * - ``fringe_tracker_eco1`` (1.1)
+     - ``SIGNOFF OPEN``, 32 passed, ``drc`` open on TM2.c, ``record`` 22 of 22, ``frozen`` 7 of 7
+       with ``nets_rerouted`` 34
+     - @R11@
+
+``make signoff`` took 76 minutes on eight threads. Release 1.0 rebuilt with its released
+figures: the ``final.def`` has the SHA-256 of run 14 (``be31c3ea...d296667``), and the LEF, the
+three Liberty files, the SDC files and the netlist have run 13's sums. The ECO's ``final.def``
+and netlist equal run 15's bit for bit, and every project check on 1.1 passed: the final timing
+of each mode (setup +0.434 ns, hold +0.109 ns), the layout check, the TopMetal2 check, ``tdo_oe``
+1.705 ns, the view check, the scan order, the scan flush, the unknown-output check and the
+memory BIST on the ECO's netlist (``GATE MBIST PASS final.v``, within 11,823 core cycles).
+
+Views of 1.1
+------------
+
+``make eco-view-changes`` compares each view of 1.1 with 1.0's past the header line. The LEF and
+the Liberty files differ and are committed in ``views/eco1/`` (``rebuilt`` holds them). The
+three SDC files and the scan order equal 1.0's past the header line. The others stay built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of 1.1
+     - bytes
+     - SHA-256 (run 16)
+   * - ``fringe_tracker.lef``
+     - 474,212
+     - e0e0a8953e4752968d6d11f7e2179070d1e40d10f9ed4265a15088407641fdb4
+   * - ``fringe_tracker_slow.lib``
+     - 692,989
+     - 3a7c598a158c0078000dbaa2cf8f24e1eb44c9215450b7b69d277055111d6bd9
+   * - ``fringe_tracker_typ.lib``
+     - 694,015
+     - 4f30a2acdc50430990ba0583c5f54085f8026b88a62a5cfde51c1ac5f163a0da
+   * - ``fringe_tracker_fast.lib``
+     - 700,286
+     - 543c7a368012be81146dbcd22b9fc8539ed48cb417c386a589563e66d0889494
+   * - ``fringe_tracker.v``
+     - 8,531,109
+     - 2c5bd5e00f68c4eaeb74f39c16691385ebc0223610193d6e1bb43f69a17811f1
+   * - ``fringe_tracker.gds`` (with fill)
+     - 79,246,062
+     - 9e55b8df12ab953295b59ccf1bf39784e8ecbb8fc47c7284c9fcee61119d18ae
+   * - ``fringe_tracker_slow.spef``
+     - 59,251,126
+     - 1636ac550f906b6e5dca2287ade9558b13fe39ffa251d6cf4d0277f96d344c4d
+   * - ``fringe_tracker_typ.spef``
+     - 59,251,125
+     - e15fa46cb4d06a0769ce39e32e548854b2406b6db32787a186d43097e3c3b984
+   * - ``fringe_tracker_fast.spef``
+     - 59,251,126
+     - f84a0fe7be6a114bfa423772b8b283cbfb90d3bb07bbbfd9b64ef9705e432f04
+
+The GDS of 1.1 is 6.3 MB larger than 1.0's because the kept fill is written as plain shapes
+instead of fill cell instances. The ECO's ``final.def`` has SHA-256
+``4400148ccb6540d7cdc326d93b427897005e5a1ed5ae2711bb5c8547d5f7c594``.
+
+Not run
+-------
+
+- The hand-made mutants of the change ran once and are not part of CI.
+- The memory BIST check on the netlist still drives the macros through their BIST ports, and
+  the scan check only shifts, as in 1.0.
+- The Magic deck's full rules were not run.

@@ -230,3 +230,15 @@ later whole runs are held to them within 2%. Rows 5 to 8 give the synthesis of t
      - 42,101 synthesized (patched RTL), 44,045 logic after layout
      - 936,383 (sign-off)
      - ``009_release_1_1.rst``
+   * - 16
+     - e73782c
+     - 2
+     - release 1.1: 1.0 and the ECO rebuilt from a clean checkout; whole sign-off OPEN on TM2.c for both (31 and 32 passed); release runs FAIL on TM2.c alone
+     - +0.434 (sign-off)
+     - 0
+     - +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 42,101 synthesized (patched RTL), 44,045 logic after layout
+     - 936,383 (sign-off)
+     - ``009_release_1_1.rst``
