@@ -276,11 +276,11 @@ configuration:
      - ``--release``
    * - ``fringe_tracker`` (1.0)
      - ``SIGNOFF OPEN``, 31 passed, ``drc`` open on TM2.c, ``record`` 22 of 22
-     - @R10@
+     - ``SIGNOFF FAIL``, 31 passed, ``drc`` failed on TM2.c alone
    * - ``fringe_tracker_eco1`` (1.1)
      - ``SIGNOFF OPEN``, 32 passed, ``drc`` open on TM2.c, ``record`` 22 of 22, ``frozen`` 7 of 7
        with ``nets_rerouted`` 34
-     - @R11@
+     - ``SIGNOFF FAIL``, 32 passed, ``drc`` failed on TM2.c alone
 
 ``make signoff`` took 76 minutes on eight threads. Release 1.0 rebuilt with its released
 figures: the ``final.def`` has the SHA-256 of run 14 (``be31c3ea...d296667``), and the LEF, the
