@@ -331,9 +331,11 @@ print-lefs:
 # The final DEF against the layout targets: keep-out, pins, macros, layers, chains, decaps,
 # spares and the cell count; and the TAP outputs' valid time on the routed design.
 .PHONY: check-layout check-tdo
+CHECK_LAYOUT_ARGS ?= --die 1866.24 1334.34
+
 check-layout: $(FLOW_BUILD)/final.odb
 	python3 scripts/check_layout.py --floorplan $(FLOW_BUILD)/1_floorplan.def --final $(FLOW_BUILD)/final.def \
-		--settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+		--settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CHECK_LAYOUT_ARGS)
 
 # Nothing of the block on TopMetal2 or above, in the final GDS. The kit's TopMetal2 density rule
 # can only be met at chip level, so this stands in for it at the block.
@@ -615,3 +617,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 include eco/eco.mk
+include l4/l4.mk

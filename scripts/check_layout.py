@@ -162,6 +162,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--cells", type=int, default=44657, help="planned logic cells after layout, at two lanes")
     parser.add_argument("--limits", default="signoff/fringe_tracker.limits.toml", help="locked limits with the cell ceiling")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the specified outline in um, which the die must equal")
     arguments = parser.parse_args()
 
     with open(arguments.limits, "rb") as text:
@@ -172,6 +174,10 @@ def main():
     design = read_def(arguments.final)
 
     checks = Checks()
+    if arguments.die:
+        width, height = ((design["die"][2 + axis] - design["die"][axis]) / design["units"] for axis in (0, 1))
+        checks.check("outline", abs(width - arguments.die[0]) < 0.005 and abs(height - arguments.die[1]) < 0.005,
+                     f"die {width:.2f} x {height:.2f} um (specified {arguments.die[0]:.2f} x {arguments.die[1]:.2f})")
     check_placed(checks, settings, design, masters, layers)
     check_keepout_wires(checks, settings, design, arguments.final)
     check_decaps(checks, settings, design, masters, read_rows(arguments.final))

@@ -1,0 +1,80 @@
+# FOUR-LANE GRADE
+# The grade fringe_tracker_l4 is the frozen RTL with LANES = 4, laid out on a floorplan of its
+# own. Releases 1.0 and 1.1 are not touched: the grade's flow is a copy of flow/ in the build
+# folder with the files of l4/flow/ put over it, and its make runs in a tree of its own whose
+# other folders are links to the project's.
+
+ifndef L4_INNER
+
+L4_NAME    := l4
+L4_BUILD   := build/$(L4_NAME)
+L4_SRC     := $(L4_BUILD)/src
+L4_ROOT    := $(L4_BUILD)/root
+L4_FLOW    := $(CURDIR)/$(L4_BUILD)/flow
+L4_CONFIG  := signoff/$(TOP)_$(L4_NAME).toml
+L4_LINKS   := constraints tools scripts tests tb model doc views signoff eco l4 Makefile
+L4_OVERLAY := $(sort $(wildcard l4/flow/*))
+L4_RTL_FILES := $(patsubst rtl/%,$(L4_SRC)/rtl/%,$(RTL_FILES))
+
+# SOURCES
+# The RTL with the top's LANES default set to 4, for the bench and the gate-level checks. The
+# copy must differ from rtl/ in that one line.
+$(L4_SRC)/applied: $(RTL_FILES) l4/l4.mk
+	@rm -rf $(L4_SRC) && mkdir -p $(L4_SRC)
+	@cp -r rtl $(L4_SRC)/
+	@sed -i 's/^\(    parameter int LANES = \)2$$/\14/' $(L4_SRC)/rtl/$(TOP).sv
+	@changed=$$(diff rtl/$(TOP).sv $(L4_SRC)/rtl/$(TOP).sv | grep -c '^>'); \
+	others=$$(diff -r -q rtl $(L4_SRC)/rtl | grep -v "$(TOP).sv" | wc -l); \
+	if [ "$$changed" != 1 ] || [ "$$others" != 0 ]; then \
+		echo "the four-lane copy of rtl/ differs in $$changed lines of $(TOP).sv and $$others other files"; exit 1; \
+	fi
+	@touch $@
+	@echo "four-lane sources in $(L4_SRC)"
+
+.PHONY: l4-sources
+l4-sources: $(L4_SRC)/applied
+
+# The bench at four lanes through the sign-off command, with its coverage and mutants.
+.PHONY: l4-bench l4-function
+l4-bench: l4-sources
+	$(SIGNOFF) run $(L4_CONFIG) --only lock,design,bench --out build/signoff/l4-bench
+
+l4-function: l4-sources
+	$(SIGNOFF) run $(L4_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/l4-function
+
+# FLOW TREE
+# The grade's own tree: flow/ copied with l4/flow/ over it, rtl/ the four-lane copy, and the
+# rest linked. Its make works as the project's with LANES = 4 and its own build folder.
+$(L4_ROOT)/ready: $(L4_SRC)/applied $(wildcard flow/*) $(L4_OVERLAY) l4/l4.mk
+	@rm -rf $(L4_ROOT) && mkdir -p $(L4_ROOT)
+	@cp -r flow $(L4_ROOT)/flow && cp $(L4_OVERLAY) $(L4_ROOT)/flow/
+	@ln -s $(CURDIR)/$(L4_SRC)/rtl $(L4_ROOT)/rtl
+	@for link in $(L4_LINKS); do ln -s $(CURDIR)/$$link $(L4_ROOT)/$$link; done
+	@touch $@
+
+# The layout check holds the die to the outline of the specification, and the logic cells to the
+# locked ceiling, against the first synthesis at four lanes.
+L4_DIE := 1987.20 1417.50
+L4_LAYOUT_ARGS := --die $(L4_DIE) --cells 54806 --limits signoff/$(TOP)_$(L4_NAME).limits.toml
+
+L4_MAKE = $(MAKE) --no-print-directory -C $(L4_ROOT) L4_INNER=1 LANES=4 THREADS=$(THREADS) \
+	FLOW_BUILD=$(L4_FLOW) GATE_BUILD=$(CURDIR)/$(L4_BUILD)/gate SIGNOFF_CONFIG=$(L4_CONFIG) \
+	CHECK_LAYOUT_ARGS="$(L4_LAYOUT_ARGS)"
+
+# Flow stages and the checks that run in the grade's tree.
+L4_TARGETS := synth floorplan global-place place timing picture cts route eco gds final-timing \
+	check-floorplan check-layout check-top-metal check-tdo scan-flush xcheck gate-mbist equivalence \
+	layout-picture congestion-picture fill-density scan-order
+.PHONY: $(addprefix l4-,$(L4_TARGETS))
+$(addprefix l4-,$(L4_TARGETS)): l4-%: $(L4_ROOT)/ready
+	+$(L4_MAKE) $*
+
+# Sign-off's early checks on the placed DEF, from the project's root.
+.PHONY: l4-early
+l4-early: l4-place
+	$(call early_run,$(L4_CONFIG),$(L4_BUILD)/flow/6_place.def,build/signoff/l4-early)
+
+# CI runs for the grade what it runs for 1.0, but the four-state bench and the view check.
+CI_STEPS += l4-function l4-place l4-equivalence l4-early l4-check-floorplan l4-scan-flush l4-xcheck l4-gate-mbist
+
+endif

@@ -1,0 +1,135 @@
+"""Cell area of each unit of a flat netlist.
+
+Synthesis keeps the registers' hierarchical names but gives most logic cells anonymous names.
+A named cell belongs to the unit of its first name level (g_lane[l] is lane l). An anonymous
+cell belongs to the unit that most of its fan-out reaches first through other anonymous cells,
+so the logic in front of a unit's registers and macros counts for that unit. Cell areas come
+from the standard-cell LEF. Written for the four-lane grade's floorplan notes; it reads any
+netlist of the design.
+"""
+import argparse
+import collections
+import re
+import sys
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z"}
+
+
+def cell_areas(lef_files):
+    areas = {}
+    for name in lef_files:
+        text = open(name).read()
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)\nEND \1\b", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                areas[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    return areas
+
+
+def read_netlist(path):
+    text = open(path).read()
+    module = re.search(r"\bmodule\b.*?\bendmodule\b", text, re.S).group(0)
+    cells = []
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", module, re.S | re.M):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", body):
+            pins[pin.group(1)] = pin.group(2).strip()
+        cells.append((master, name.lstrip("\\"), pins))
+    return cells
+
+
+def unit_of(name):
+    first = name.split(".")[0]
+    if "." not in name:
+        return None
+    lane = re.match(r"g_lane\[(\d+)\]", first)
+    return f"lane {lane.group(1)}" if lane else first
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--rst", help="write the table as reStructuredText")
+    parser.add_argument("--label", default="")
+    parser.add_argument("--members", help="write each cell's name and unit, a line each")
+    args = parser.parse_args()
+
+    areas = cell_areas(args.lef)
+    cells = read_netlist(args.netlist)
+    readers = collections.defaultdict(list)
+    for index, (master, name, pins) in enumerate(cells):
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and not pin.startswith("A_DOUT") and net:
+                readers[net].append(index)
+
+    labels = [unit_of(name) for _, name, _ in cells]
+    # Cells with a top-level name of their own (registers of the top module) count as "top".
+    for index, (_, name, _) in enumerate(cells):
+        if labels[index] is None and not re.fullmatch(r"_\d+_", name):
+            labels[index] = "top"
+
+    state = [0] * len(cells)
+    sys.setrecursionlimit(1000000)
+
+    def label(index):
+        if labels[index] is not None:
+            return labels[index]
+        if state[index] == 1:
+            return None
+        state[index] = 1
+        votes = collections.Counter()
+        master, _, pins = cells[index]
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                for reader in readers.get(net, []):
+                    unit = label(reader)
+                    if unit:
+                        votes[unit] += 1
+        labels[index] = votes.most_common(1)[0][0] if votes else "top"
+        return labels[index]
+
+    for index in range(len(cells)):
+        label(index)
+
+    area = collections.Counter()
+    count = collections.Counter()
+    missing = set()
+    for index, (master, _, _) in enumerate(cells):
+        if master not in areas:
+            missing.add(master)
+            continue
+        area[labels[index]] += areas[master]
+        count[labels[index]] += 1
+    macros = sorted(master for master in missing if not master.startswith("sg13g2_"))
+    unknown = sorted(master for master in missing if master.startswith("sg13g2_"))
+    if unknown:
+        sys.exit(f"no LEF size for {', '.join(unknown)}")
+    total = sum(area.values())
+    rows = sorted(area.items(), key=lambda item: (-item[1], item[0]))
+    print(f"{'unit':16s} {'cells':>7s} {'um2':>9s} {'share':>6s}")
+    for unit, value in rows:
+        print(f"{unit:16s} {count[unit]:7d} {value:9.0f} {100 * value / total:5.1f}%")
+    print(f"{'total':16s} {sum(count.values()):7d} {total:9.0f}  (macros left out: {len(macros)} masters)")
+    if args.members:
+        with open(args.members, "w") as out:
+            for index, (master, name, _) in enumerate(cells):
+                if master in areas:
+                    out.write(f"{name} {labels[index].replace(' ', '_')}\n")
+    if args.rst:
+        rule = "   ================  =======  =========  ====="
+        with open(args.rst, "w") as out:
+            out.write(f".. Generated by scripts/unit_area.py from {args.label or args.netlist}.\n")
+            out.write("   Do not edit: run the script again after a new synthesis.\n\n")
+            out.write(f".. table:: Standard-cell area by unit, {args.label or args.netlist}\n\n")
+            out.write(rule + "\n   unit              cells    um2        share\n" + rule + "\n")
+            for unit, value in rows:
+                out.write(f"   {unit:16s}  {count[unit]:7d}  {value:9.0f}  {100 * value / total:4.1f}%\n")
+            out.write(f"   {'total':16s}  {sum(count.values()):7d}  {total:9.0f}  100%\n" + rule + "\n")
+
+
+if __name__ == "__main__":
+    main()
