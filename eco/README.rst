@@ -43,3 +43,31 @@ target                     what it does
 =========================  =========================================================================
 
 A stage runs again when the content of one of its inputs changes, as the flow's stages do.
+
+Choice of spares
+----------------
+
+The ECO stage gives each gate of the change a free spare of exactly its kind (``nand2_1``,
+``nor2_1``, ``mux2_1`` or ``inv_2``). A spare is free when all its inputs lie on the spare tie
+nets. The group of a spare is reported but not weighed, so one change can take its gates from
+several groups.
+
+The stage minimizes an estimate of the new wire. It is the sum of the Manhattan distances
+between cell centres, from each input's driver to its gate and from the two last gates to their
+registers. Each gate first takes the free spare of its kind nearest to the mean place of the
+registers it joins, or of all nine registers when it joins none. Single moves and swaps between
+gates are then kept while they shorten the estimate.
+
+The estimate leaves out:
+
+- the setup and hold slack of the paths that the change joins, and the load on each spare's
+  output
+- the detour of a wire round a macro, because a straight line across an SRAM counts as short
+  as the same length over free rows
+
+The host's registers lie round the SRAM ``u_accum.g_bank[1].u_bank.u_buffer1``, most of them
+above it and ``select_register`` and ``core_req_write`` below it, so the mean place of a gate's
+registers can fall on the macro. In 1.1 the stage took spares on both sides of that SRAM
+(groups 13 and 14 above it, 108 below it and 107 at its east end). The wires of the change run
+round the SRAM, and the setup slack of ``core_resp_error`` fell from +1.856 ns to +0.583 ns
+(run record *Release 1.1*, section Timing through the change).

@@ -101,11 +101,14 @@ The router moves wires of other nets to make way, and mends what it finds elsewh
 plainly, the change moved 37 other nets, some 750 um away, two clock nets among them; with
 ``set_dont_touch`` on the others it still moved 23. The stage therefore holds every other net:
 it detaches its wire, draws the wire's shapes as special wiring, which the router never moves,
-and attaches the wire again after the route (54,745 nets). A held wire on Metal1 or Metal2 over
-a pin of a spare in use shut the pin in (DRT-0073), so the five nets with such a wire stay free;
-three of them were moved (``net9772``, ``net9773``, ``u_host_cdc.core_req_wdata[14]``). The
-detailed route took 2 s and ended with no violation and no antenna violation (``check_antennas``:
-0 nets). The whole stage takes about 30 s.
+and attaches the wire again after the route (54,745 nets). The script of the try with
+``set_dont_touch`` was never run by a make rule and has been deleted. It also chose spares
+another way. Each gate's place settled over eight rounds at the mean place of its neighbours,
+and each gate then took the nearest free spare of its kind, with no swaps afterwards. A held
+wire on Metal1 or Metal2 over a pin of a spare in use shut the pin in (DRT-0073), so the five
+nets with such a wire stay free; three of them were moved (``net9772``, ``net9773``,
+``u_host_cdc.core_req_wdata[14]``). The detailed route took 2 s and ended with no violation and
+no antenna violation (``check_antennas``: 0 nets). The whole stage takes about 30 s.
 
 Run 15a also failed ``lvs``: the first fill script read 1.0's layers as deep layers of a second
 layout, which wrote that layout's whole cell tree into the fill layout, so the GDS held every
@@ -235,31 +238,51 @@ in *Design review*, section Release 1.1. It passes all ten runs. Sign-off's muta
 patched design were caught 29 of 30 and 18 of 20 in control logic by the design's own bench
 (bars 26 and 14), and 30 of 30 and 19 of 20 with the second bench; the survivors are those of
 1.0 (``008_release_1_0.rst``). The draw does not reach the lines of the change, so seven
-mutants of the change were also made by hand and run through the bench (``--only
-design,bench``):
+mutants of the change were made by hand. The six that the bench catches are ``[[fault]]``
+entries of ``signoff/fringe_tracker_eco1.toml``, so every sign-off of 1.1 plants each of them in
+its copy of the patched RTL (``build/eco1/src/rtl/ft_host.sv``, written by ``make eco-sources``)
+and requires the ``bench`` check to fail. The seventh is equivalent and has no entry.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant of the 1.1 RTL
-     - result
+     - fault, patch in ``tests/faults/``
+     - caught by
    * - read-only decode stuck at 0
-     - caught (resets: "first access after the resets, a write to ID, got OKAY")
+     - ``read_only_stuck_low``, ``eco1_read_only_stuck_low.patch``
+     - resets: "first access after the resets, a write to ID, got OKAY, not ERROR"
    * - ``CAPS`` left out of the decode
-     - caught (resets: "a write to CAPS, got OKAY")
+     - ``read_only_without_caps``, ``eco1_read_only_without_caps.patch``
+     - resets: "first access after the fabric reset, a write to CAPS, got OKAY, not ERROR"
    * - ``STATUS`` added to the decode
-     - caught (workload: "write of 00000800 to 000c got ERROR")
+     - ``read_only_with_status``, ``eco1_read_only_with_status.patch``
+     - workload: "write of 00000800 to 000c got ERROR"
    * - ``BIST_CTRL`` added to the decode
-     - caught (access: "write of 00000000 to 0038 got ERROR")
+     - ``read_only_with_bist_ctrl``, ``eco1_read_only_with_bist_ctrl.patch``
+     - access: "write of 00000000 to 0038 got ERROR"
    * - ERROR on reads of read-only registers too
-     - caught (workload: "read of 0004 got ERROR")
+     - ``read_only_error_on_read``, ``eco1_read_only_error_on_read.patch``
+     - workload: "read of 0004 got ERROR"
+   * - bit 0 of the read data set to 1 on a write to ``ID`` too
+     - ``identity_bit0_on_write``, ``eco1_identity_bit0_on_write.patch``
+     - resets: "write of b9abfefe to 0000 returned data 00000001, not zero"
    * - the ``ID`` override of bit 0 removed
+     - none
      - survives, and is equivalent: the identity constant of 1.1 gives the same bit on a
        register read of index 0, and no other answer reads it
-   * - bit 0 set to 1 on a write to ``ID`` too
-     - survived the first bench of 1.1. The bench now checks that the core answers a register
-       write with zero read data, as 1.0 does, and catches it (access: "write of b9abfefe to
-       0000 returned data 00000001, not zero")
+
+The mutant that sets bit 0 on a write to ``ID`` survived the first bench of 1.1. The bench now
+checks that the core answers a register write with zero read data, as 1.0 does.
+
+The patches name the file in the build folder. Sign-off copies the build folder into its copy
+of the project as a plain folder, where they apply. In a checkout whose ``build`` is a link,
+``patch -p1`` refuses them, because patch does not follow a link in a file's path.
+
+``make eco-sources`` and then ``signoff run signoff/fringe_tracker_eco1.toml --only faults``
+caught all six, each in the bench run named above. The three gate-level faults ran in a
+checkout with no ECO netlist, so their clean runs failed (``GATE FAIL: no netlist
+build/eco1/final.v``) and they were not judged there.
 
 Run 16: the release
 -------------------
@@ -335,10 +358,123 @@ The GDS of 1.1 is 6.3 MB larger than 1.0's because the kept fill is written as p
 instead of fill cell instances. The ECO's ``final.def`` has SHA-256
 ``4400148ccb6540d7cdc326d93b427897005e5a1ed5ae2711bb5c8547d5f7c594``.
 
+Liberty of 1.1 against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty files of 1.1 differ from 1.0's in table values alone. No pin, pin capacitance or
+arc is added or removed. The largest change of each arc over its table, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow
+     - typ
+     - fast
+   * - ``scan_in[2]`` setup, rising and falling data
+     - -33.7, -28.9
+     - -21.7, -17.5
+     - -11.7, -9.8
+   * - ``scan_in[2]`` hold, rising and falling data
+     - +31.1, +26.8
+     - +20.2, +16.4
+     - +10.9, +9.1
+   * - ``rst_core_n`` and ``test_mode`` setup
+     - +7.0
+     - +4.1
+     - +2.5
+   * - ``test_mode`` hold
+     - -4.0
+     - -2.5
+     - -1.6
+   * - ``ahb_haddr[8]``, ``ahb_hwdata[27]`` setup
+     - +2.0, +0.8
+     - +1.2, +0.5
+     - +0.5, +0.1
+   * - ``scan_out[1]``, ``s_axis_tready`` from ``clk_core``
+     - +0.7, +0.5
+     - +0.4, +0.3
+     - +0.3, +0.2
+
+Every other change is 0.03 ps or less. We rebuilt both releases from a clean clone of commit
+600602a, and its Liberty files and the LEF of 1.1 equal the committed ones byte for byte. We then
+timed the path of each changed arc on the database and extraction of each release, set up as
+the view script sets up the Liberty view (the corner's libraries, the timing model's
+constraints and the corner's extraction), at slow, and the path from ``scan_in[2]`` at typ and
+fast as well.
+
+``scan_in[2]`` enters chain 2 through ``input17804`` and ``max_length27848``, whose net
+``net27074`` runs 339 um on Metal4 and Metal5 to the scan input of
+``g_lane[1].u_lane.table_pending[3]``, the first flop of the chain. The path is away from the
+change in logic, but this wire passes over the host's registers (x = 1190 to 1834 um, y = 275
+to 418 um). Its wire and resistances are the same in both releases. In 1.0 it ran beside
+``u_host.select_register``, which the ECO routes again (157 um of wire in 1.0, 280 um in 1.1),
+and that coupling is gone::
+
+  1.0     1    0.1217    0.7709    0.6990    7.0483 ^ max_length27848/X (sg13g2_buf_1)
+  1.1     1    0.1160    0.7349    0.6747    7.0239 ^ max_length27848/X (sg13g2_buf_1)
+  1.0                    0.7744    0.0441    7.0924 ^ g_lane[1].u_lane.table_pending[3]$_DFF_PP0_/SCD
+  1.1                    0.7381    0.0413    7.0652 ^ g_lane[1].u_lane.table_pending[3]$_DFF_PP0_/SCD
+  1.0                             -0.5167    9.3567   library setup time
+  1.1                             -0.5107    9.3632   library setup time
+
+.. list-table:: The setup arc of ``scan_in[2]`` at slow, rising data
+   :header-rows: 1
+
+   * - element
+     - 1.0
+     - 1.1
+   * - load of ``net27074``
+     - 121.7 fF
+     - 116.0 fF
+   * - of it, coupling to ``u_host.select_register``
+     - 9.7 fF
+     - none
+   * - delay of ``max_length27848`` (output slew)
+     - 699.0 ps (771 ps)
+     - 674.7 ps (735 ps)
+   * - wire to the scan input
+     - 44.1 ps
+     - 41.3 ps
+   * - library setup time
+     - 516.7 ps
+     - 510.7 ps
+   * - clock at ``table_pending[3]``
+     - 10,123.3 ps
+     - 10,124.0 ps
+   * - slack
+     - 2,264.3 ps
+     - 2,298.0 ps, so the constraint is 33.7 ps smaller, as in the Liberty
+
+The hold arc moves by the same cause. Falling data arrives 20.8 ps earlier, the hold time rises
+by 5.3 ps and the clock comes 0.7 ps later, and the hold slack falls by 26.7 ps (Liberty
++26.8 ps). At typ and fast the setup slack grows by 21.7 ps and 11.8 ps (Liberty -21.7 ps and
+-11.7 ps).
+
+The smaller changes have the same kind of cause. Each net below keeps its own wire, and its
+coupling to wires that the ECO routed again or added changed:
+
+- ``net13113`` of the reset and test-mode tree (``rebuffer13126``) rises from 102.0 to
+  111.0 fF, with new coupling to ``u_host.register_index[1]``, ``eco_writable``,
+  ``eco_error_next`` and ``u_host.select_register``. The recovery path from ``rst_core_n`` to
+  ``u_sweep.position[3]`` loses 5.8 ps of slack.
+- ``u_host_cdc.fabric_addr[8]`` and ``u_host_cdc.fabric_wdata[27]``, the flops' own outputs at
+  a side input of the gates before their D pins, gain 5.2 fF and 4.4 fF of coupling to
+  ``eco_read``. Their slews grow from 392 to 411 ps and from 350 to 367 ps.
+- ``clknet_leaf_5_clk_core`` gains 1.7 fF of coupling to ``u_host.select_register``, so the
+  flops behind it are clocked up to 0.7 ps later at slow, which moves ``scan_out[1]``,
+  ``s_axis_tready`` and the clock of ``table_pending[3]``.
+
+These are real differences of the layout of 1.1, and the views state them correctly. The
+committed Liberty files of 1.1 are right.
+
 Not run
 -------
 
-- The hand-made mutants of the change ran once and are not part of CI.
+- The six caught mutants of the change are planted by every sign-off of 1.1, but not by CI's
+  ``make eco-function``. The three gate-level faults were not judged with them, because the
+  checkout that ran the faults had no ECO netlist.
+- The timing of the smaller Liberty changes was traced at slow alone.
 - The memory BIST check on the netlist still drives the macros through their BIST ports, and
   the scan check only shifts, as in 1.0.
 - The Magic deck's full rules were not run.

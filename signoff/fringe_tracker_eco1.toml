@@ -166,6 +166,40 @@ command = "make eco-gate-mbist"
 says = "GATE MBIST FAIL"
 needs = ["build/eco1/final.v"]
 
+# The mutants of the change that the bench of 1.1 catches, each planted in the copy's patched
+# RTL, which make eco-sources writes. Removing the override of ID's bit 0 is equivalent and has
+# no entry.
+
+[[fault]]
+name = "read_only_stuck_low"
+patch = "tests/faults/eco1_read_only_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_only_without_caps"
+patch = "tests/faults/eco1_read_only_without_caps.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_only_with_status"
+patch = "tests/faults/eco1_read_only_with_status.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_only_with_bist_ctrl"
+patch = "tests/faults/eco1_read_only_with_bist_ctrl.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_only_error_on_read"
+patch = "tests/faults/eco1_read_only_error_on_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "identity_bit0_on_write"
+patch = "tests/faults/eco1_identity_bit0_on_write.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # LEF and Liberty of 1.1; its SDC are equal to those of 1.0 past their header line.
 
