@@ -230,6 +230,17 @@ def workload_baseline():
                          "to clip some inputs and sets a block exponent of 3.")
 
 
+def workload_l4():
+    case, truth = realistic("workload_l4", 8, 0, 8, 3, 0, weak=9,
+                            start=[100, -600, 850, -250, -4350, 500],
+                            rate=[-35, 20, 50, -45, 15, -5], bright=12, from_rest=True)
+    return case, truth, ("Baseline-major order, eight dumps a frame, three frames back to back, "
+                         "the shortest frame at four lanes. At two lanes the second frame is an "
+                         "overrun. Baseline 9 is weak and has no fringe, baseline 12 is bright "
+                         "enough to clip a few inputs and sets a block exponent of 3, and "
+                         "baselines 3 and 10 peak at trials 5 and 3, inside lane 0 at four lanes.")
+
+
 def workload_channel():
     weights = [1.0] * 15
     weights[7] = 0.05
@@ -435,6 +446,7 @@ def short():
 
 CASES = {
     "workload_baseline": workload_baseline,
+    "workload_l4": workload_l4,
     "workload_channel": workload_channel,
     "fringe_edge": fringe_edge,
     "overrun": overrun,
