@@ -19,7 +19,7 @@ L4_RTL_FILES := $(patsubst rtl/%,$(L4_SRC)/rtl/%,$(RTL_FILES))
 # SOURCES
 # The RTL with the top's LANES default set to 4, for the bench and the gate-level checks. The
 # copy must differ from rtl/ in that one line.
-$(L4_SRC)/applied: $(RTL_FILES) l4/l4.mk
+$(L4_SRC)/applied: $(RTL_FILES)
 	@rm -rf $(L4_SRC) && mkdir -p $(L4_SRC)
 	@cp -r rtl $(L4_SRC)/
 	@sed -i 's/^\(    parameter int LANES = \)2$$/\14/' $(L4_SRC)/rtl/$(TOP).sv
@@ -45,9 +45,12 @@ l4-function: l4-sources
 # FLOW TREE
 # The grade's own tree: flow/ copied with l4/flow/ over it, rtl/ the four-lane copy, and the
 # rest linked. Its make works as the project's with LANES = 4 and its own build folder.
-$(L4_ROOT)/ready: $(L4_SRC)/applied $(wildcard flow/*) $(L4_OVERLAY) l4/l4.mk
+# The floorplan takes the lanes' cells from scripts/unit_area.py, so the script's checksum goes
+# into the tree's copy of floorplan.tcl, whose stamp then follows it.
+$(L4_ROOT)/ready: $(L4_SRC)/applied $(wildcard flow/*) $(L4_OVERLAY) scripts/unit_area.py l4/l4.mk
 	@rm -rf $(L4_ROOT) && mkdir -p $(L4_ROOT)
 	@cp -r flow $(L4_ROOT)/flow && cp $(L4_OVERLAY) $(L4_ROOT)/flow/
+	@echo "# scripts/unit_area.py $$(sha256sum scripts/unit_area.py | cut -d ' ' -f 1)" >> $(L4_ROOT)/flow/floorplan.tcl
 	@ln -s $(CURDIR)/$(L4_SRC)/rtl $(L4_ROOT)/rtl
 	@for link in $(L4_LINKS); do ln -s $(CURDIR)/$$link $(L4_ROOT)/$$link; done
 	@touch $@
@@ -69,10 +72,37 @@ L4_TARGETS := synth floorplan global-place place timing picture cts route eco gd
 $(addprefix l4-,$(L4_TARGETS)): l4-%: $(L4_ROOT)/ready
 	+$(L4_MAKE) $*
 
+# The phasor's paths in each lane at placement: read-data flops to the lane's phasor register,
+# and on to the first stage of the product. The length is the longest net's box, x plus y.
+.PHONY: l4-lane-paths
+l4-lane-paths: l4-place
+	cd $(L4_ROOT) && FLOW_BUILD=$(L4_FLOW) FLOW_NETLIST=$(L4_FLOW)/synth/$(TOP).v $(call pnr_run,flow/lane_paths.tcl) \
+		> $(L4_FLOW)/logs/lane_paths.log 2>&1 || { tail -n 20 $(L4_FLOW)/logs/lane_paths.log; exit 1; }
+	@cat $(L4_FLOW)/reports/lane_paths.rpt
+
+# Cell area by unit of the grade's synthesized netlist, for the specification.
+.PHONY: l4-unit-table
+l4-unit-table: l4-synth
+	python3 scripts/unit_area.py $(L4_BUILD)/flow/synth/$(TOP).v --lef $(CELL_LEF) --rst doc/tables/l4_units.rst \
+		--label "the synthesized netlist of the four-lane grade"
+
 # Sign-off's early checks on the placed DEF, from the project's root.
 .PHONY: l4-early
 l4-early: l4-place
 	$(call early_run,$(L4_CONFIG),$(L4_BUILD)/flow/6_place.def,build/signoff/l4-early)
+
+# The grade's GDS, the project's own checks on it and its whole sign-off. Views come with the
+# grade's release.
+L4_CHECKS := final-timing check-layout check-top-metal check-tdo scan-order scan-flush xcheck gate-mbist fill-density
+
+.PHONY: l4-signoff
+l4-signoff: l4-gds l4-sources
+	@status=0; \
+	for step in $(L4_CHECKS); do \
+		$(L4_MAKE) $$step || status=1; \
+	done; \
+	$(SIGNOFF) run $(L4_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(L4_NAME) || status=1; \
+	exit $$status
 
 # CI runs for the grade what it runs for 1.0, but the four-state bench and the view check.
 CI_STEPS += l4-function l4-place l4-equivalence l4-early l4-check-floorplan l4-scan-flush l4-xcheck l4-gate-mbist

@@ -30,7 +30,7 @@ def read_netlist(path):
     text = open(path).read()
     module = re.search(r"\bmodule\b.*?\bendmodule\b", text, re.S).group(0)
     cells = []
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", module, re.S | re.M):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", module, re.S | re.M):
         master, name, body = match.groups()
         if master in ("module", "input", "output", "wire", "assign", "inout"):
             continue

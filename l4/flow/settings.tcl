@@ -94,7 +94,9 @@ set setup_slack_target -0.42
 # SPARES
 set spare_prefix spare
 set spare_clock clk_core
-set spare_pitch 150.0
+# Closer than 1.0's 150 um: one set of spares a group on this grid came to 1.94% of the final
+# cell area, which repair and hold cells grow by a tenth after the spares are placed.
+set spare_pitch 140.0
 set spare_reach 150.0               ;# every flop within this of a group, x plus y
 set spare_design_reach 130.0
 set spare_area_share 0.02
