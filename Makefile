@@ -608,9 +608,10 @@ CI_STEPS := model-check function bench-sim check-views place equivalence early c
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-		echo "== ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+		echo "== ci: $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; result=failed; fi; \
+		echo "== ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
