@@ -144,11 +144,11 @@ note "accumulator rows  [format %.2f [expr {$accumulator_east - $core_x0}]] x [f
 
 # PHASORS
 # Two mirrored pairs side by side, centred in the band between the accumulator rows, each pair
-# facing one channel with the pin edges of its two macros. Lane l reads macro l: lanes 0 and 1
+# facing one channel, wider than the accumulators', with the pin edges of its two macros. Lane l reads macro l: lanes 0 and 1
 # are the pair to the west, lanes 2 and 3 the pair to the east, and the lower macro of a pair is
 # the even lane's.
 lassign [master_size $phasor_master] phasor_width phasor_height
-set phasor_pitch [pair_pitch $phasor_height]
+set phasor_pitch [snap_up [expr {$phasor_height + $phasor_channel}] $row_height]
 set phasor_macros [macro_instances $phasor_master]
 if {[llength $phasor_macros] != 4} {
     error "expected 4 phasor macros, found [llength $phasor_macros]"

@@ -18,6 +18,9 @@ set macro_halo 10.0
 set macro_column_gap 80.0
 set macro_edge_gap 30.0
 set macro_channel 80.0
+# Each phasor pair's channel carries both macros' read data, write data and address to its
+# mouths, and at 80 um its Metal3 and Metal5 tracks overflowed in the global route (run 18).
+set phasor_channel 110.0
 set keepout_size 120.0
 # Each lane's datapath is placed in a region of its own beside its phasor macro: lanes 0 and 1
 # west of their pair, towards the sweep, and lanes 2 and 3 east of theirs, towards the
