@@ -393,3 +393,99 @@ a reset of the specified length) and ``!second_operation`` stuck at 0 in the
 BIST (caught by ``+test=mbist_fault``). The draw of sign-off's mutants did not
 touch the read-only decode of release 1.1, so these figures do not measure the
 new checks.
+
+Four-lane grade
+---------------
+
+The four-lane grade ``fringe_tracker_l4`` is the frozen RTL at ``LANES`` = 4
+on a floorplan of its own (*fringe_tracker specification*, section Four-lane
+grade). G1 to G4 come from a reading of the four-lane plan against the
+requirements and release 1.0. G3 concerns the grade's hand-off views and
+comes with its release. K1 to K7 are the hazards that four lanes bring to a
+design that was closed at two. Runs 17 and 18 are in
+``runs/010_four_lane_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Two lanes need about 170,000 um2 of cells, and the channel between a
+       phasor pair's pin edges holds about 25,000 um2 (61 um placeable by
+       417 um). A lane's datapath in its channel cannot be built.
+     - serious
+     - The channel keeps the cells on the macros' data and address pins. Each
+       lane has a region of its own beside its pair, sized from synthesis with
+       scan at 72%, west of the pair for lanes 0 and 1 and east for lanes 2
+       and 3. The phasor channels are 110 um wide, since at 80 um their
+       global route overflowed (run 18).
+     - The floorplan's region table (run 20) and ``make l4-lane-paths``, the
+       placed paths from each lane's read-data flops to its phasor register
+       and on to its product (run 20)
+   * - G2
+     - The locked testbench holds ``ID`` at 0x46540100 and answers a write to
+       a read-only register with OKAY, so the grade cannot carry the change
+       of 1.1 or a new ``ID``.
+     - moderate
+     - The grade is 1.0's function at four lanes, told apart by ``CAPS``.
+       Carrying 1.1's change to it is a later job.
+     - The locked bench at four lanes, ``make l4-function``: all eleven runs
+       pass, 30 of 30 drawn mutants and 18 of 20 in control logic caught
+   * - G4
+     - CI running only the grade's bench would let a change that breaks its
+       floorplan, pins or taps land.
+     - moderate
+     - CI runs for the grade the bench with coverage and mutants, the flow
+       through placement, the equivalence of the placed netlist, the early
+       sign-off checks, the floorplan and scan check and the gate-level
+       checks on the placed netlist.
+     - ``make ci`` (the README gives each step's time)
+   * - K1
+     - The sweep's register drives the broadcast to four lanes, two of them
+       across both phasor pairs.
+     - moderate
+     - Each lane takes the broadcast into its own register, so the crossing
+       has a whole cycle.
+     - Final timing by mode and corner, and the broadcast path of each lane
+       in ``make l4-lane-paths`` (run 20)
+   * - K2
+     - The peaks of lanes 0 and 1 cross both pairs to the estimator.
+     - minor
+     - The peak leaves each lane from a register, at most once a baseline.
+     - Final timing by mode and corner (run 20)
+   * - K3
+     - Frames of 8 dumps back to back give 7,680 cycles, exactly one sweep.
+     - serious
+     - The overrun rule of R1 holds at any lane count.
+     - ``+test=workload +case=workload_l4``: no overrun, frame 7,680 cycles,
+       latency 7,788 cycles (tail 108)
+   * - K4
+     - Frames of 7 dumps and 955 idle cycles end 7,675 cycles apart, 5 short
+       of a sweep at four lanes.
+     - moderate
+     - Every second frame is an overrun and is discarded whole.
+     - ``+test=overrun`` against the four-lane expected files
+   * - K5
+     - Powers that tie across lanes: a trial in lane 0 against one in lane 3,
+       and an all-zero baseline whose 32 trials tie over all four lanes.
+     - moderate
+     - The estimator takes the tied trial nearest 16, over all lanes.
+     - ``+test=overrun`` (case ``short``: baseline 2 ties at trials 7 and 25,
+       baseline 10 gives 16)
+   * - K6
+     - Four lanes draw more power than two, and the static drop must stay
+       within 1.6% at the workload's power.
+     - moderate
+     - The same grid, with six taps a rail placed for the new outline.
+     - Sign-off's ``ir`` on the four-lane workload's sustained window (run 20)
+   * - K7
+     - The larger outline could leave flops beyond 150 um of a spare group.
+     - minor
+     - The spare grid's pitch is 140 um, closer than 1.0's 150 um, which also
+       keeps the spares at 2% of the grown cell area.
+     - ``make l4-check-layout`` (run 20)

@@ -322,9 +322,11 @@ What the chip takes anew for 1.1:
 - the netlist, the GDS and the parasitics of each corner, as built from the ECO's database;
 - the Liberty views of each corner, committed in ``views/eco1/``. No port path passes the
   changed nets, but some arcs moved: at slow by up to 34 ps (setup of ``scan_in[2]``), 7 ps
-  (the setup arc of ``rst_core_n``) and 2 ps or less at the AHB pins. The new wires add
-  capacitance to their neighbours; the cause of the ``scan_in[2]`` shift, whose path runs
-  along the east edge far from the change, was not traced;
+  (the setup arc of ``rst_core_n``) and 2 ps or less at the AHB pins. The rerouted and new
+  wires change the coupling to their neighbours. The net from ``scan_in[2]``'s buffer to the
+  first flop of chain 2 ran beside ``u_host.select_register``, which the ECO rerouted, and lost
+  9.7 fF of coupling, which moves the arc by 34 ps (run record *Release 1.1*, section Liberty of
+  1.1 against 1.0);
 - the LEF in ``views/eco1/``, whose routing obstructions differ from 1.0's by a few rectangles
   where the block's wires changed. Its outline, pins, supply pins and keep-out are those of 1.0.
 
@@ -332,3 +334,21 @@ What the chip need not change: the floorplan and the block's place, the pin conn
 supply straps over the block, the GDS outline and keep-out, the SDC of each mode and the scan
 order file (each equal to 1.0's past its header line), the TAP instructions and the BIST
 procedure.
+
+Four-lane grade
+---------------
+
+The four-lane grade ``fringe_tracker_l4`` has the ports, pin sides, pin layers, supply scheme
+and TAP of release 1.0, on a larger outline:
+
+- The die is 1,987.20 x 1,417.50 um (2.817 mm2), with the same margins of the rows to its
+  edges.
+- The keep-out is the 120 x 120 um north-east corner, from x = 1,867.20 to 1,987.20 um and
+  y = 1,297.50 to 1,417.50 um.
+- The twelve supply pins stand where the chip's two rows of TopMetal2 straps, at 25% and 75% of
+  this height, cross the block's TopMetal1 straps at 1/6, 1/2 and 5/6 of this width.
+- West pins lie between y = 332.90 and 1,082.42 um, east pins between y = 23.78 and
+  1,158.02 um, and south pins between x = 1,315.44 and 1,964.80 um.
+
+The grade's hand-off views, pin table and port budgets come with its release. Until then its
+layout is a first pass (run record *Four-lane grade*).

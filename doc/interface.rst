@@ -450,3 +450,23 @@ map are those of 1.0. Two things differ:
 
 A write that got ERROR in 1.0 still gets ERROR, and a write to any other
 register that got OKAY in 1.0 still gets OKAY.
+
+Four-lane grade
+---------------
+
+The four-lane grade ``fringe_tracker_l4`` has the ports, register map and
+answers of release 1.0, ``ID`` 0x46540100 and a write to a read-only register
+answered with OKAY included. Two figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 and 1.1
+     - four-lane grade
+   * - ``CAPS``
+     - 0x00001002 (2 lanes, 16 trials a lane)
+     - 0x00000804 (4 lanes, 8 trials a lane)
+   * - shortest sustained frame, one sweep
+     - 15,360 cycles (16 dumps)
+     - 7,680 cycles (8 dumps)

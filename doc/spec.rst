@@ -767,6 +767,159 @@ has no effect and every other response is as in 1.0. The change is
 made on the routed 1.0 layout with its spare cells, so the floorplan, sizes
 and budgets above are those of release 1.0.
 
+Four-lane grade
+---------------
+
+The four-lane grade ``fringe_tracker_l4`` is the frozen RTL (commit 2cf730f) with
+``LANES`` = 4 and nothing else changed, laid out on a floorplan of its own. It
+answers the host as release 1.0 does: ``ID`` reads 0x46540100 and a write to a
+read-only register is answered with OKAY and ignored. ``CAPS`` tells the grades
+apart (4 lanes and 8 trials a lane, against 2 and 16). The change of release 1.1
+is not carried to it.
+
+Frames and latency
+~~~~~~~~~~~~~~~~~~
+
+A sweep takes ``SLOTS`` = 7,680 cycles, so frames of 8 dumps (7,680 cycles)
+run back to back without overrun. The latency from the handshake of a frame's
+last word to that of its sixth correction is 7,680 + T cycles, with T at most
+256 as at two lanes. The testbench's four-lane workload (``+test=workload
++case=workload_l4``) measures a frame of 7,680 cycles and a latency of 7,788
+cycles, so T is 108.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.0: a 1.4:1 die whose core gives the
+synthesized cells of the frozen RTL 52% of the area that the macros, their
+halos and the keep-out leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um2
+   * - synthesized standard cells at ``LANES`` = 4 (run 17)
+     - 864,168
+   * - the same at 52%
+     - 1,661,861
+   * - 13 macros with 10 um halos (as at two lanes)
+     - 1,114,156
+   * - keep-out, 120 x 120 um
+     - 14,400
+   * - core needed
+     - 2,790,417
+
+The die's width is a whole number of 18-site steps (8.64 um) and its height a
+whole number of rows (3.78 um), and the core lies 2.4 um inside the sides and one
+row inside the top and bottom. Of the sizes on that grid whose aspect lies within
+0.5% of 1.4, the one with the smallest core not below the need is 230 steps by
+375 rows:
+
+* die 1,987.20 x 1,417.50 um (2.817 mm2), aspect 1.402
+* core 1,982.40 x 1,409.94 um = 2,795,065 um2
+* 51.9% utilization of the core left by macros, halos and keep-out
+
+The outline is fixed at this floorplan and does not move to ease closure. ``make
+l4-check-layout`` fails if the die differs from it.
+
+Floorplan
+~~~~~~~~~
+
+The accumulator rows, the loop macro, the keep-out, the supply pins and the pin
+sides are placed as at two lanes, by the same scripts. The middle band between
+the accumulator rows is 749.5 um tall (332.90 to 1,082.42 um). It holds the
+four phasor macros as two mirrored pairs side by side, each pair facing one
+channel with its two macros' pin edges. Lane l reads macro l, and the lower
+macro of a pair is the even lane's. The phasor channels are 110 um wide, where
+the accumulators' are 80 um, because each carries both macros' read data, write
+data and address to its two mouths. At 80 um their Metal3 and Metal5 tracks
+overflowed in the global route (run 18).
+
+Two lanes need about 266,000 um2 of cells with scan, and a pair's channel
+holds about 38,000 um2 (91 um placeable by 417 um). The channel therefore
+keeps only the cells on the macros' data and address pins (read-data flops and
+hold cells), and each lane gets a region of its own beside its pair, on the
+side of the data that it exchanges most:
+
+* Lanes 0 and 1 lie west of their pair, towards the sweep, whose broadcast they
+  take first.
+* Lanes 2 and 3 lie east of theirs, towards the estimator, which takes their
+  peaks and lane 2's sum of trial 16.
+
+A region is sized from its lane's synthesized cells, counting each flop as its
+scan twin with a tie cell where its reset is tied off, at 72% of the region.
+The western regions are half the band tall each. The eastern ones take the
+width left between their pair and a 60 um margin at the east pins, and reach
+below and above the band east of the accumulator rows to make up their area.
+
+.. list-table:: Lane regions, floorplan of run 20
+   :header-rows: 1
+
+   * - lane
+     - region (um)
+     - area (um2)
+     - cells with scan (um2)
+     - share
+   * - 0
+     - 32.64, 332.90 to 527.04, 707.66
+     - 185,281
+     - 133,364
+     - 72.0%
+   * - 1
+     - 32.64, 707.66 to 527.04, 1,082.42
+     - 185,281
+     - 132,849
+     - 71.7%
+   * - 2
+     - 1,460.56, 306.98 to 1,924.80, 707.66
+     - 186,012
+     - 133,108
+     - 71.6%
+   * - 3
+     - 1,460.56, 707.66 to 1,924.80, 1,108.34
+     - 186,012
+     - 132,981
+     - 71.5%
+
+The west pair's macros stand at x = 537.12 um and the east pair's at
+1,033.92 um, 80 um apart, with the channels' centre at the band's middle
+(lower macros at y = 457.38 um, upper at 759.78 um). The
+stream input sits in a 30 um strip at the west edge, and the output registers
+in the 60 um margin at the east edge. The estimator, the loop logic, the host,
+CDC, BIST controller and TAP take the south-east and north-east corners east of
+the accumulator rows. The regions hold the lanes during global placement only.
+They are then taken off, so that the buffers of repair and of the clock trees,
+which join no region, can stand anywhere.
+
+The requirements' known risks are met as follows:
+
+* Broadcast fan-out. Each lane takes the broadcast into a register of its own,
+  so the sweep's register drives four loads across the band in a whole cycle,
+  and each lane's products start from its own copy in its region.
+* Strips that block Metal1 to Metal4, with their pins on one edge. Each pair's
+  pins face one channel, whose two mouths open to the west and east, and the
+  lane regions stand at a mouth of their pair's channel, so that the phasor's
+  read data leave the channel towards their lane. Vertical routes pass in the
+  80 um gap between the pairs and beside the lane regions.
+* Narrow channels crowded by the keep-out. The keep-out sits at the north-east
+  corner above the loop macro, away from every channel, and the regions leave
+  the channels to the pin logic alone.
+* Fill and antenna landing last on long macro-to-lane nets. The longest of
+  these nets cross at most one macro's width from the channel into the region.
+  Antenna repair runs after every route, and the fill keeps its spacing to
+  drawn metal, so it adds no shape on those wires.
+
+Size
+~~~~
+
+The first synthesis at four lanes (run 17) gives 54,656 cells, 52,780 of them
+logic, and 864,168 um2. The flat netlist names registers by unit but most logic
+cells by number, so the table gives each unnamed cell to the unit that most of
+its fan-out reaches (``scripts/unit_area.py``, ``make l4-unit-table``).
+
+.. include:: tables/l4_units.rst
+
 Verification
 ------------
 
