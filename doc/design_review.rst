@@ -435,7 +435,8 @@ design that was closed at two. Runs 17 and 18 are in
      - The grade is 1.0's function at four lanes, told apart by ``CAPS``.
        Carrying 1.1's change to it is a later job.
      - The locked bench at four lanes, ``make l4-function``: all eleven runs
-       pass, 30 of 30 drawn mutants and 18 of 20 in control logic caught
+       pass, and the design's bench alone catches 29 of 30 drawn mutants and
+       18 of 20 in control logic
    * - G4
      - CI running only the grade's bench would let a change that breaks its
        floorplan, pins or taps land.

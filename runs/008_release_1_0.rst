@@ -193,3 +193,8 @@ Not run
 - The Magic deck's full rules (``[decks] magic``) were not run at the release either.
 - Capture and stuck-at coverage of the scan chains were not simulated. The scan check only
   shifts.
+
+Run 19 rebuilt release 1.0 again from an empty build folder (clean clone of commit 600602a,
+signed off at f002269). The whole sign-off ended ``SIGNOFF OPEN`` with 31 passed, open on TM2.c
+alone, ``record`` 22 of 22. ``final.def`` has run 14's SHA-256, and the LEF, the three Liberty
+files, the SDC files and the netlist have run 13's sums.

@@ -468,6 +468,19 @@ coupling to wires that the ECO routed again or added changed:
 These are real differences of the layout of 1.1, and the views state them correctly. The
 committed Liberty files of 1.1 are right.
 
+
+Run 19: rebuilt with the faults of the change
+---------------------------------------------
+
+Run 19 rebuilt 1.0 and the ECO from an empty build folder in a clean clone of commit 600602a,
+beside the lock, and ran ``make signoff`` there at commit f002269, which adds the six faults of
+the change and changes no source of either release. 1.0 ended ``SIGNOFF OPEN`` with 31 passed
+and 1.1 ``SIGNOFF OPEN`` with 32 passed, each open on TM2.c alone, with ``record`` 22 of 22.
+1.1's ``faults`` passed 9 of 9, the six mutants of the change each failing ``bench`` in its copy.
+The ECO's ``final.def`` has run 15's SHA-256 (``4400148c...``), and its LEF, Liberty files and
+netlist have the sums above. Sign-off 1.6d still reads TopMetal2 at 0% against TM2.c, so the
+``tool:`` row stays.
+
 Not run
 -------
 

@@ -8,7 +8,8 @@ the clock tree is not a sign-off figure. Area is the synthesized standard-cell a
 ``signoff.csv`` holds the main figures of run 12's whole sign-off of 1.0 and of run 15's of
 1.1. The sign-off command wrote them (``SIGNOFF_ARGS=--record``, from a clean checkout for 1.0
 and from the working checkout of commit 0ac62e8, with only documents changed, for 1.1), and
-later whole runs are held to them within 2%. Rows 5 to 8 give the synthesis of the frozen RTL (commit
+later whole runs are held to them within 2%. Run 20's whole sign-off wrote the rows of the
+four-lane grade, ``fringe_tracker_l4``. Rows 5 to 8 give the synthesis of the frozen RTL (commit
 2cf730f), 40,578 logic and 42,034 cells in all.
 
 .. list-table::
@@ -242,3 +243,51 @@ later whole runs are held to them within 2%. Rows 5 to 8 give the synthesis of t
      - 42,101 synthesized (patched RTL), 44,045 logic after layout
      - 936,383 (sign-off)
      - ``009_release_1_1.rst``
+   * - 17
+     - 25eeb89
+     - 4
+     - four-lane grade, first synthesis and first full pass to the filled GDS; layout check failed on the spares (1.94%)
+     - +0.214 (flow)
+     - 0
+     - +0.110
+     - global route overflow in the phasor channels (not counted)
+     - 0 router
+     - 54,656 synthesized, 57,581 logic after layout
+     - 864,168
+     - ``010_four_lane_grade.rst``
+   * - 18
+     - 46809fe
+     - 4
+     - four-lane grade, second pass with a 140 um spare grid: every project check passes; global route overflows in the phasor channels
+     - +0.404 (flow)
+     - 0
+     - +0.089
+     - 771 gcell edges over by 1,416 tracks, Metal3 and Metal5 in the phasor channels
+     - 0 router
+     - 54,656 synthesized, 58,247 logic after layout
+     - 864,168
+     - ``010_four_lane_grade.rst``
+   * - 19
+     - 600602a, signed off at f002269
+     - 2
+     - releases 1.0 and 1.1 rebuilt in a clean clone, ``make signoff``: both OPEN on TM2.c alone (31 and 32 passed), ``record`` 22 of 22, 1.1's ``faults`` 9 of 9
+     - +0.434 (sign-off)
+     - 0
+     - +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 42,021 synthesized, 44,045 logic after layout
+     - 936,383 (sign-off)
+     - ``008_release_1_0.rst``, ``009_release_1_1.rst``
+   * - 20
+     - bbbc48e
+     - 4
+     - four-lane grade, third pass with 110 um phasor channels and the grade's fill; whole sign-off FAIL on TM2.c and one slew (28 passed), both now pending
+     - +0.232 (sign-off)
+     - 0
+     - +0.112
+     - 240 gcell edges over by 291 tracks, at the phasor channels
+     - 0 router; sign-off TM2.c only
+     - 54,656 synthesized, 58,913 logic after layout
+     - 1,172,678 (sign-off)
+     - ``010_four_lane_grade.rst``
