@@ -165,11 +165,14 @@ set members_file $build/reports/lane_members.txt
 exec python3 scripts/unit_area.py $::env(FLOW_NETLIST) --lef $cell_lef --members $members_file
 set pin_cells [dict create]
 foreach inst $phasor_macros {
+    set lane [name_index [$inst getName] g_lane]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
         foreach other [$net getITerms] {
-            dict set pin_cells [[$other getInst] getName] 1
+            if {![[[$other getInst] getMaster] isBlock]} {
+                dict set pin_cells [[$other getInst] getName] $lane
+            }
         }
     }
 }
@@ -202,11 +205,11 @@ set lane_area [dict create 0 0.0 1 0.0 2 0.0 3 0.0]
 set text [read_text $members_file]
 foreach line [split $text "\n"] {
     if {![regexp {^(\S+) lane_(\d)$} $line -> name lane]} continue
-    if {[dict exists $pin_cells $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "lane $lane cell $name is not in the netlist"
     }
+    if {[dict exists $pin_cells [$inst getName]]} continue
     dict lappend lane_cells $lane $inst
     dict set lane_area $lane [expr {[dict get $lane_area $lane] + [placed_area $inst]}]
 }
@@ -220,7 +223,7 @@ set region_width [snap_up [expr {$largest_lane / $lane_region_density / $region_
 set west_x0 [snap_up [expr {$core_x0 + $sweep_strip_width}] $site_width $core_x0]
 set west_x1 [expr {$west_x0 + $region_width}]
 set pair_x0 [snap_up [expr {$west_x1 + $macro_halo}] $site_width $core_x0]
-set pair_x1 [snap_up [expr {$pair_x0 + $phasor_width + $macro_column_gap}] $site_width $core_x0]
+set pair_x1 [snap_up [expr {$pair_x0 + $phasor_width + $phasor_column_gap}] $site_width $core_x0]
 set east_x0 [expr {$pair_x1 + $phasor_width + $macro_halo}]
 set east_x1 [snap_down [expr {$core_x1 - $lane_east_margin}] $site_width $core_x0]
 lassign [master_size $loop_master] loop_width loop_height
@@ -258,15 +261,148 @@ foreach lane {0 1 2 3} {
     set group [odb::dbGroup_create $region lane_$lane]
     foreach inst [dict get $lane_cells $lane] {
         $group addInst $inst
-        puts $groups_file "[$inst getName] $lane"
+        puts $groups_file "[$inst getName] lane_$lane"
     }
     set area [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
     note [format "lane %d region     %s um, %.0f um2, %d cells of %.0f um2 with scan (%.1f%%)" $lane \
         [lmap value $box { format %.2f $value }] $area [llength [dict get $lane_cells $lane]] \
         [dict get $lane_area $lane] [expr {100 * [dict get $lane_area $lane] / $area}]]
 }
+
+# MACRO CHANNELS
+# The channel between the two macros of a pair is fenced for the cells that work at their pins
+# during global placement. Any other cell placed there reaches the logic north and south of the
+# pair only round a macro, through the channel's mouths, a detour that placement does not see.
+# In run 20 cells of the BIST comparator, the sweep, the estimator and the loop filled the
+# channels, and their wires overflowed the mouths and broke timing and slew once routed.
+# A phasor channel holds its macros' pin cells and the BIST comparators of its two macros;
+# the accumulator channels hold the accumulator's cells, the pin cells of its macros and their
+# comparators, in one group over the four channels.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [$master isSequential]}
+}
+
+proc input_cone {iterm} {
+    set cells {}
+    set seen [dict create]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 9} continue
+        foreach driver [$net getITerms] {
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || [dict exists $seen [$inst getName]] || [sequential $inst]} continue
+            dict set seen [$inst getName] 1
+            lappend cells $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# Comparator k checks macro k: the accumulator's eight, then lane l's phasor macro as 8 + l.
+# A cell in the cones of two comparators stays free.
+set comparators [dict create]
+set cone_count [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_mbist\.mismatch\\?\[(\d+)\\?\]} [$inst getName] -> index]} continue
+    set cone [linsert [input_cone [$inst findITerm D]] 0 $inst]
+    dict set comparators $index $cone
+    foreach cell $cone {
+        dict incr cone_count [$cell getName]
+    }
+}
+if {[dict size $comparators] != 13} {
+    error "expected 13 BIST comparators, found [dict size $comparators]"
+}
+proc comparator_cells {indexes} {
+    set cells {}
+    foreach index $indexes {
+        foreach cell [dict get $::comparators $index] {
+            if {[dict get $::cone_count [$cell getName]] == 1} {
+                lappend cells $cell
+            }
+        }
+    }
+    return $cells
+}
+
+proc channel_box {lower upper} {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    list [um [$lower_box xMin]] [expr {[um [$lower_box yMax]] + $::macro_halo}] \
+        [um [$lower_box xMax]] [expr {[um [$upper_box yMin]] - $::macro_halo}]
+}
+
+proc fence {name boxes cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set box_area 0.0
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+        set box_area [expr {$box_area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    set count 0
+    foreach inst $cells {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        $group addInst $inst
+        puts $::groups_file "[$inst getName] $name"
+        set area [expr {$area + [placed_area $inst]}]
+        incr count
+    }
+    note [format "%-17s %d boxes, %.0f um2, %d cells of %.0f um2 with scan (%.1f%%)" $name [llength $boxes] \
+        $box_area $count $area [expr {100 * $area / $box_area}]]
+}
+
+set phasor_by_lane [dict create]
+foreach inst $phasor_macros {
+    dict set phasor_by_lane [name_index [$inst getName] g_lane] $inst
+}
+foreach pair {0 1} {
+    set lower [dict get $phasor_by_lane [expr {2 * $pair}]]
+    set upper [dict get $phasor_by_lane [expr {2 * $pair + 1}]]
+    set cells [comparator_cells [list [expr {8 + 2 * $pair}] [expr {9 + 2 * $pair}]]]
+    dict for {name lane} $pin_cells {
+        if {$lane / 2 == $pair} {
+            lappend cells [$block findInst $name]
+        }
+    }
+    fence channel_$pair [list [channel_box $lower $upper]] $cells
+}
+
+set accumulator_cells [comparator_cells {0 1 2 3 4 5 6 7}]
+foreach inst $accumulator_macros {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+        foreach other [$net getITerms] {
+            lappend accumulator_cells [$other getInst]
+        }
+    }
+}
+foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) u_accum$} $line -> name]} {
+        lappend accumulator_cells [$block findInst $name]
+    }
+}
+set accumulator_pairs [dict create]
+foreach inst $accumulator_macros {
+    dict set accumulator_pairs [name_index [$inst getName] g_bank] [string match *u_buffer1* [$inst getName]] $inst
+}
+set accumulator_boxes {}
+foreach bank {0 1 2 3} {
+    lappend accumulator_boxes [channel_box [dict get $accumulator_pairs $bank 0] [dict get $accumulator_pairs $bank 1]]
+}
+fence accumulator_channels $accumulator_boxes $accumulator_cells
 close $groups_file
-note "phasor pin cells  [dict size $pin_cells] left free for the channels"
 
 # LOOP TABLE
 # On the east edge right under the keep-out, pins down towards the loop logic.

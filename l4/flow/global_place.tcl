@@ -15,16 +15,16 @@ check_constrained $build/reports/global_place_check_setup.rpt
 # that the placer sees no net across the die.
 repair_tie_fanout
 
-# LANE REGIONS
+# LANE REGIONS AND CHANNEL FENCES
 set block [ord::get_db_block]
 set text [read_text $build/reports/lane_groups.txt]
 set gone 0
 foreach line [split $text "\n"] {
-    if {![regexp {^(\S+) (\d)$} $line -> name lane]} continue
+    if {![regexp {^(\S+) (\w+)$} $line -> name group_name]} continue
     set inst [$block findInst $name]
-    set group [$block findGroup lane_$lane]
+    set group [$block findGroup $group_name]
     if {$group eq "NULL"} {
-        error "no group lane_$lane for the lane regions"
+        error "no group $group_name for the lane regions and channels"
     }
     if {$inst eq "NULL"} {
         incr gone
@@ -33,15 +33,23 @@ foreach line [split $text "\n"] {
     }
 }
 
-# Tie cells from the repair above join their load's region.
+# Tie cells from the repair above join their load's region, and those of a macro's pins its
+# channel.
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
         foreach load [$net getITerms] {
-            set group [[$load getInst] getGroup]
-            if {$group ne "NULL" && [$load getInst] ne $inst} {
+            set load_inst [$load getInst]
+            set group [$load_inst getGroup]
+            set load_master [[$load_inst getMaster] getName]
+            if {$load_master eq $phasor_master} {
+                set group [$block findGroup channel_[expr {[name_index [$load_inst getName] g_lane] / 2}]]
+            } elseif {$load_master eq $accumulator_master} {
+                set group [$block findGroup accumulator_channels]
+            }
+            if {$group ne "NULL" && $load_inst ne $inst} {
                 $group addInst $inst
                 break
             }

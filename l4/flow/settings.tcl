@@ -21,6 +21,10 @@ set macro_channel 80.0
 # Each phasor pair's channel carries both macros' read data, write data and address to its
 # mouths, and at 80 um its Metal3 and Metal5 tracks overflowed in the global route (run 18).
 set phasor_channel 110.0
+# The corridor between the two pairs carries the middle band's north-south wires, and one of the
+# TopMetal1 strap columns with its via stacks runs through it. At the accumulators' 80 um, five
+# gcell edges at its mouths and the macros' corners ended a track over in the global route.
+set phasor_column_gap 100.0
 set keepout_size 120.0
 # Each lane's datapath is placed in a region of its own beside its phasor macro: lanes 0 and 1
 # west of their pair, towards the sweep, and lanes 2 and 3 east of theirs, towards the
@@ -152,6 +156,7 @@ set eco_max_wire_length 800         ;# um; longer nets are led round the channel
 set eco_setup_margin 0.3
 set eco_limit_margin 25            ;# percent of the slew and load limits kept in hand
 set eco_rounds 2
+set eco_limit_rounds 2               ;# more rounds while the extraction shows a pin over a limit
 
 # TAP OUTPUTS
 set tdo_ports {tdo tdo_oe}
