@@ -86,6 +86,34 @@ l4-unit-table: l4-synth
 	python3 scripts/unit_area.py $(L4_BUILD)/flow/synth/$(TOP).v --lef $(CELL_LEF) --rst doc/tables/l4_units.rst \
 		--label "the synthesized netlist of the four-lane grade"
 
+# Slew at the slow corner and wire capacitance of the final layout in the extraction the last
+# repair round saw, the flow's final one and sign-off's, for the pins nearest their limit and the
+# longest nets. L4_COMPARE_SIGNOFF names the sign-off run whose extraction is read.
+L4_COMPARE_SIGNOFF ?= build/signoff/$(L4_NAME)
+.PHONY: l4-slew-compare
+l4-slew-compare: $(L4_ROOT)/ready
+	cd $(L4_ROOT) && FLOW_BUILD=$(L4_FLOW) FLOW_COMPARE_SPEFS="repair $(L4_FLOW)/eco_1_slow.spef \
+		final $(L4_FLOW)/final_slow.spef signoff $(CURDIR)/$(L4_COMPARE_SIGNOFF)/parasitics/slow_1p08V_125C.spef" \
+		$(call pnr_run,flow/slew_compare.tcl) > $(L4_FLOW)/logs/slew_compare.log 2>&1 || \
+		{ tail -n 20 $(L4_FLOW)/logs/slew_compare.log; exit 1; }
+	@head -n 12 $(L4_FLOW)/reports/slew_compare.rpt
+
+include l4/units.mk
+
+# The kit's own DRC deck, with its default rules, on the grade's final GDS. It is no part of
+# sign-off and exits with an error while any rule fails; the counts by rule are written either way.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_CORES ?= 4
+.PHONY: l4-kit-drc
+l4-kit-drc:
+	@test -f $(L4_FLOW)/final.gds || { echo "no $(L4_FLOW)/final.gds: run make l4-gds first"; exit 1; }
+	@rm -rf $(L4_BUILD)/kit_drc && mkdir -p $(L4_BUILD)/kit_drc
+	@status=0; $(DENSITY_PYTHON) $(KIT_DRC) --path=$(L4_FLOW)/final.gds --topcell=$(TOP) \
+		--run_dir=$(L4_BUILD)/kit_drc --mp=$(KIT_DRC_CORES) > $(L4_BUILD)/kit_drc/run.log 2>&1 || status=$$?; \
+	python3 scripts/drc_counts.py $(L4_BUILD)/kit_drc | tee $(L4_BUILD)/kit_drc/counts.txt || status=1; \
+	grep -h "Total DRC Run time" $(L4_BUILD)/kit_drc/run.log; \
+	exit $$status
+
 # Sign-off's early checks on the placed DEF, from the project's root.
 .PHONY: l4-early
 l4-early: l4-place
