@@ -109,3 +109,13 @@ max = 30720
 figure = "latency_tail_cycles"
 value = "bench_latency_cycles - 30720 / bench_lanes"
 max = 256
+
+# OUTLINE
+# Fixed at the grade's first floorplan: 1.4:1, at 52% of the area left by macros, halos and the
+# keep-out for the synthesized cell area at four lanes, 1,987.20 x 1,417.50 um = 2.817e6 um2.
+# The band allows row and site rounding only; the outline no longer follows the netlist.
+
+[[goal]]
+figure = "die_area_um2"
+min = 2807000
+max = 2827000
