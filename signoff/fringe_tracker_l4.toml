@@ -16,9 +16,11 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# The grade's shift mode holds the functional pins before its port budgets pick their reference
+# registers (l4/constraints/shift.sdc).
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["l4/constraints/shift.sdc"]
 
 # MACROS
 
