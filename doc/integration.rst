@@ -350,5 +350,9 @@ and TAP of release 1.0, on a larger outline:
 - West pins lie between y = 332.90 and 1,082.42 um, east pins between y = 23.78 and
   1,158.02 um, and south pins between x = 1,315.44 and 1,964.80 um.
 
-The grade's hand-off views, pin table and port budgets come with its release. Until then its
-layout is a first pass (run record *Four-lane grade*).
+The grade's hand-off views, pin table and port budgets come with its release. Its layout is
+closed up to them: run 24 signed it off with TM2.c open on its ``tool:`` row alone, at 96.8 mW
+of the four-lane workload and 0.69% of static drop with the supply taps above (run record
+*Four-lane grade*, section Closure). Its sign-off reads the shift mode from
+``l4/constraints/shift.sdc``, which holds the functional inputs before the port budgets; the
+chip's shift constraints should do the same.

@@ -837,10 +837,9 @@ data and address to its two mouths. At 80 um their Metal3 and Metal5 tracks
 overflowed in the global route (run 18).
 
 Two lanes need about 266,000 um2 of cells with scan, and a pair's channel
-holds about 38,000 um2 (91 um placeable by 417 um). The channel therefore
-keeps only the cells on the macros' data and address pins (read-data flops and
-hold cells), and each lane gets a region of its own beside its pair, on the
-side of the data that it exchanges most:
+holds about 38,000 um2 (91 um placeable by 417 um). Each lane therefore gets a
+region of its own beside its pair, on the side of the data that it exchanges
+most:
 
 * Lanes 0 and 1 lie west of their pair, towards the sweep, whose broadcast they
   take first.
@@ -849,48 +848,88 @@ side of the data that it exchanges most:
 
 A region is sized from its lane's synthesized cells, counting each flop as its
 scan twin with a tie cell where its reset is tied off, at 72% of the region.
-The western regions are half the band tall each. The eastern ones take the
-width left between their pair and a 60 um margin at the east pins, and reach
-below and above the band east of the accumulator rows to make up their area.
+The cells on a phasor macro's data and address pins (read-data flops, write
+data and address registers) are left out of their lane's region. The western
+regions are half the band tall each. The eastern ones take the width left
+between their pair and a 60 um margin at the east pins, and reach below and
+above the band east of the accumulator rows to make up their area.
 
-.. list-table:: Lane regions, floorplan of run 20
+The channel between the two macros of any pair, phasor or accumulator, is a
+fence during global placement: only the cells that work at those macros' pins
+may stand in it. A cell in a channel reaches the logic north or south of the
+pair only round a macro and through the channel's mouths, since the macros
+block Metal1 to Metal4, and placement does not see that detour. In run 20 the
+BIST comparator, the sweep, the estimator and the loop's multiplier had filled
+the channels, and their wires overflowed the mouths and broke timing and slew
+once routed.
+
+* A phasor channel holds its two macros' pin cells and their BIST comparators
+  (``u_mbist.mismatch[8 + l]`` for lane l and the gates in front of it), about
+  12,800 um2 with scan, 34% of the channel.
+* The four accumulator channels form one fence for the accumulator's cells, the
+  pin cells of its eight macros and their comparators (``mismatch[0]`` to
+  ``[7]``), 86,900 um2 in 146,900 um2 (59%).
+
+The regions and fences hold during global placement only. They are then taken
+off, so that the buffers of repair and of the clock trees, which join no
+region, can stand anywhere.
+
+.. list-table:: Lane regions and channel fences, floorplan of runs 21 to 24
    :header-rows: 1
 
-   * - lane
-     - region (um)
+   * - region
+     - box (um)
      - area (um2)
      - cells with scan (um2)
      - share
-   * - 0
-     - 32.64, 332.90 to 527.04, 707.66
-     - 185,281
-     - 133,364
+   * - lane 0
+     - 32.64, 332.90 to 507.84, 707.66
+     - 178,086
+     - 128,135
      - 72.0%
-   * - 1
-     - 32.64, 707.66 to 527.04, 1,082.42
-     - 185,281
-     - 132,849
+   * - lane 1
+     - 32.64, 707.66 to 507.84, 1,082.42
+     - 178,086
+     - 127,619
      - 71.7%
-   * - 2
-     - 1,460.56, 306.98 to 1,924.80, 707.66
-     - 186,012
-     - 133,108
+   * - lane 2
+     - 1,461.52, 322.10 to 1,924.80, 707.66
+     - 178,622
+     - 127,879
      - 71.6%
-   * - 3
-     - 1,460.56, 707.66 to 1,924.80, 1,108.34
-     - 186,012
-     - 132,981
+   * - lane 3
+     - 1,461.52, 707.66 to 1,924.80, 1,093.22
+     - 178,622
+     - 127,752
      - 71.5%
+   * - channel of lanes 0 and 1
+     - 517.92, 658.72 to 934.56, 749.78
+     - 37,939
+     - 12,766
+     - 33.6%
+   * - channel of lanes 2 and 3
+     - 1,034.88, 658.72 to 1,451.52, 749.78
+     - 37,939
+     - 12,833
+     - 33.8%
+   * - accumulator channels
+     - four, 596.48 x 61.56 each
+     - 146,877
+     - 86,913
+     - 59.2%
 
-The west pair's macros stand at x = 537.12 um and the east pair's at
-1,033.92 um, 80 um apart, with the channels' centre at the band's middle
-(lower macros at y = 457.38 um, upper at 759.78 um). The
-stream input sits in a 30 um strip at the west edge, and the output registers
-in the 60 um margin at the east edge. The estimator, the loop logic, the host,
-CDC, BIST controller and TAP take the south-east and north-east corners east of
-the accumulator rows. The regions hold the lanes during global placement only.
-They are then taken off, so that the buffers of repair and of the clock trees,
-which join no region, can stand anywhere.
+The west pair's macros stand at x = 517.92 um and the east pair's at
+1,034.88 um. The corridor between the pairs is 100 um wide, where the
+accumulator columns are 80 um apart, because it carries the middle band's
+north-south wires beside one pair of TopMetal1 straps, whose via stacks down to
+the rails take Metal2 to Metal5 tracks under them. At 80 um the global route
+ended with five gcell edges a track over, two of them in or at the corridor and
+four under strap pairs, and at 100 um with none (run 21). The channels'
+centre lies at the band's middle (lower macros at y = 457.38 um, upper at
+759.78 um). The stream input sits in a 30 um strip at the west edge, and the
+output registers in the 60 um margin at the east edge. The estimator, the loop
+logic, the host, CDC, BIST controller and TAP take the south-east and
+north-east corners east of the accumulator rows.
 
 The requirements' known risks are met as follows:
 
@@ -901,10 +940,10 @@ The requirements' known risks are met as follows:
   pins face one channel, whose two mouths open to the west and east, and the
   lane regions stand at a mouth of their pair's channel, so that the phasor's
   read data leave the channel towards their lane. Vertical routes pass in the
-  80 um gap between the pairs and beside the lane regions.
+  100 um corridor between the pairs and beside the lane regions.
 * Narrow channels crowded by the keep-out. The keep-out sits at the north-east
-  corner above the loop macro, away from every channel, and the regions leave
-  the channels to the pin logic alone.
+  corner above the loop macro, away from every channel, and the fences keep
+  every channel to the logic at its macros' pins.
 * Fill and antenna landing last on long macro-to-lane nets. The longest of
   these nets cross at most one macro's width from the channel into the region.
   Antenna repair runs after every route, and the fill keeps its spacing to
@@ -919,6 +958,18 @@ cells by number, so the table gives each unnamed cell to the unit that most of
 its fan-out reaches (``scripts/unit_area.py``, ``make l4-unit-table``).
 
 .. include:: tables/l4_units.rst
+
+One further synthesis of the same RTL at four lanes, with every unit below the
+top kept as a module (``make l4-unit-synth``, not part of the flow), measures
+the units. It gives 876,852 um2, 1.5% more than the flat netlist, because no
+logic is shared across the unit borders. Every lane measures 110,860 um2, 0.7
+to 1.2% over its estimate, since the kept lane module is built once for all
+four and keeps logic that its lane index removes in the flat netlist, so the
+measurement is an upper bound. The regions need 0.6 to 1.0% more area with
+the measured lanes, which fills them to at most 72.4%, so they were not
+resized (``make l4-unit-compare``).
+
+.. include:: tables/l4_units_kept.rst
 
 Verification
 ------------
