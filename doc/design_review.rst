@@ -490,3 +490,73 @@ design that was closed at two. Runs 17 and 18 are in
      - The spare grid's pitch is 140 um, closer than 1.0's 150 um, which also
        keeps the spares at 2% of the grown cell area.
      - ``make l4-check-layout`` (run 20)
+
+Closure of the four-lane grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C1 to C7 are the classes of violation that the grade's first pass (run 20) left, each traced
+to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The global route overflowed at the phasor channels' mouths (176 edges listed, 291
+       tracks), because the BIST comparator, the sweep, the estimator, the loop and the host
+       had cells in the channels whose wires leave only through the mouths.
+     - serious
+     - Each macro pair's channel is an exclusive fence during global placement for the cells
+       at its macros' pins and their BIST comparators; the four accumulator channels hold the
+       accumulator. The corridor between the phasor pairs is 100 um.
+     - The global route before detailed routing, 0 edges over (run 24), and
+       ``runs/l4_congestion.png``
+   * - C2
+     - Routed timing fell 0.58 ns below the clock-tree figure into the BIST comparator, whose
+       cells stood in a channel and reached the logic north and south only round a macro.
+     - serious
+     - The comparators are fenced with their macros' read-data flops, and no foreign cell
+       stands in a channel.
+     - The stage table of run 24: routed before repair +0.399 ns, sign-off +0.295 ns setup and
+       +0.113 ns hold; the repair stage takes 93 s
+   * - C3
+     - One net broke the slew limit at sign-off: the repair stage's last round moved its gate
+       and rerouted it round a macro after repairing on the earlier extraction.
+     - moderate
+     - The fences keep the gate out of the channel. The repair stage extracts its last round
+       and repairs limits again while a pin is over, and fails after two rounds.
+     - Sign-off's ``electrical`` 28 of 28 (run 24) and ``make l4-slew-compare``: the flow's
+       final extraction equals sign-off's on the 80 rows
+   * - C4
+     - One net of lane 3's read path spanned 1,066 um.
+     - minor
+     - None: the far load was a scan input in lane 1, a step of the chain's order across both
+       pairs, and no cell stood away from its lane.
+     - ``make l4-lane-paths``, longest read-path net 569 um (run 24)
+   * - C5
+     - ``drc`` was not run after the pending rows were added, and the kit's own deck not on
+       the grade's GDS.
+     - minor
+     - Run again; TM2.c stays the ``tool:`` row. The kit's deck also reports
+       ``metal1_pin_Offgrid`` inside the SRAM macros' own layout, which sign-off does not judge.
+     - Sign-off's ``drc`` (run 24), ``make l4-kit-drc`` (run 22's GDS, the same layout)
+   * - C6
+     - The lane regions were sized from an estimate of each lane's area.
+     - minor
+     - Measured with the units kept: the lanes are 0.7 to 1.2% larger, which fills the regions
+       to 72.4% at most, so they stay.
+     - ``make l4-unit-compare``, ``doc/tables/l4_units_kept.rst``
+   * - C7
+     - In the shift mode the port budgets of ``scan_in[7]`` and ``scan_out[7]`` took a
+       reference register that the functional inputs' case analysis, sourced after them, cuts
+       from its clock in the timer's reading of a synthesized clock gate.
+     - moderate
+     - The grade's shift mode (``l4/constraints/shift.sdc``) holds the functional inputs
+       before the budgets. The 15 registers behind that gate stay untimed in shift.
+     - Sign-off's ``sdc`` 31 of 31 (run 24); their shift paths timed with the holds lifted,
+       +0.143 ns hold at fast (run 22's layout)
