@@ -1,12 +1,13 @@
-Four-lane grade, first pass
-===========================
+Four-lane grade, first pass and closure
+=======================================
 
 The four-lane grade ``fringe_tracker_l4`` is the frozen RTL (commit 2cf730f) at ``LANES`` = 4,
 laid out on a floorplan of its own (*fringe_tracker specification*, section Four-lane grade).
 Its flow is release 1.0's with the files of ``l4/flow/`` put over it, in a build tree of its own
 (``l4/README.rst``), so 1.0 and 1.1 rebuild as released. This record covers the first
 synthesis, the floorplan, placement and three passes of the whole flow (runs 17, 18 and 20),
-and the whole sign-off of the last (run 20). Run 19 rebuilt the two releases beside it.
+the whole sign-off of the last (run 20), and the closure (runs 21 to 24, in `Closure`_). Run 19
+rebuilt the two releases beside the first pass and run 23 beside the closure.
 
 First synthesis at four lanes
 -----------------------------
@@ -231,7 +232,7 @@ The project's checks on the final layout and netlist all passed:
   39.54% (least window 33.13%), TopMetal1 31.37%, TopMetal2 0%. No layer sits at its floor.
 
 The global route of run 20 still overflows at the mouths and pins of the phasor channels, on
-240 gcell edges by 291 tracks (``runs/l4_congestion.png``), though detailed routing closes it.
+240 gcell edges by 291 tracks (``runs/l4_congestion_run20.png``), though detailed routing closes it.
 The grade's closure should take this down to none.
 
 Whole sign-off of run 20
@@ -287,18 +288,386 @@ with the grade's fill deck. It broke no fill rule, and besides TM2.c it reported
 ``metal1_pin_Offgrid`` 8,704 times, on the SRAM macros' Metal1 pins, as it does on 1.0's own
 GDS. Sign-off's ``drc`` does not report that rule. It was not run on the grade's GDS.
 
+Closure
+-------
+
+The closure took the grade's violations down by class, each at its cause, with the RTL frozen
+and the outline of run 20 kept. Run 21 is its passes of the flow in the working checkout, at 8
+threads; their files were committed as 647e300 to ca7301c. Run 22 rebuilt that commit in a clean
+clone with an empty build folder and ran ``make l4-signoff SIGNOFF_ARGS=--record``; its whole
+sign-off failed ``sdc`` in the shift mode alone (class 7 below). Run 24 did the same at commit
+b58292a, with the grade's own shift mode, and is the closed grade. Runs 21, 22 and 24 wrote the
+same ``final.def`` (SHA-256 ``a7f93076...``), so every layout figure below holds for all three.
+
+.. list-table:: Stages, setup at slow and hold at fast, ns
+   :header-rows: 1
+
+   * - stage
+     - run 20
+     - run 24
+   * - placement, ideal clocks
+     - +0.585
+     - +0.767
+   * - clock trees, after their repair
+     - +0.110 / +0.100
+     - +0.128 / +0.100 (``clk_core`` +0.510)
+   * - global route, before its repair
+     - -1.776
+     - -0.139
+   * - global route, after its repair
+     - -0.288 / +0.100
+     - +0.463 / +0.100
+   * - routed and extracted, before the repair stage
+     - -0.467 / +0.031
+     - +0.399 / -0.022 (``clk_core`` +0.733)
+   * - after the repair stage (flow's extraction)
+     - +0.231 / +0.112
+     - +0.294 / +0.113
+   * - repair stage's run time
+     - 1,349 s
+     - 93 s
+   * - sign-off
+     - +0.232 / +0.112
+     - +0.295 / +0.113
+
+Before the repair stage the routed design of run 24 is 0.27 ns above its clock-tree figure,
+since the global route's repair comes in between, and 0.064 ns below the repaired global
+route. The repair stage mends the one hold miss at an SRAM's BIST data input and trades the
+routed ``clk_core`` margin of +0.733 ns down to its aim of +0.3 ns while it buffers the long
+wires, as at two lanes. Neither setup nor hold gave margin away: sign-off's setup rose by
+0.063 ns and hold by 0.001 ns.
+
+Class 1: global-route overflow at the phasor channels' mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 20's global route listed 176 overflowing gcell edges: 67 at the west mouth of the phasor
+channels (127 tracks over), 75 where the corridor between the pairs crosses them (43) and 34 at
+the east mouth (42), mostly on Metal3 (154 tracks over) and Metal5 (86), the channels'
+horizontal layers, and Metal2 (35). We read the nets on those edges by the units of their
+cells. Of the 499 nets at the west mouth about 190 joined only the west lanes and their macros
+(read data, write data, address); the others reached the BIST comparator, the sweep, the
+estimator, the loop or the host. At the east mouth about 110 of 427 were the east lanes' own,
+and at the crossing the sweep (67 nets), the BIST (55) and the estimator (45) led. The cause was
+the placement: the channels held 437 estimator, 405 BIST, 367 sweep, 151 loop and 103 host
+cells beside 119 of the lanes' own and 262 tie cells of the macros' pins, and every wire of
+those cells to the logic north or south had to leave through a mouth, as Metal1 to Metal4 are
+closed over the macros.
+
+We weighed three fixes. A wider channel again (run 20 had gone from 80 to 110 um) adds tracks
+at the mouths but leaves the cells that bring the wires, and takes rows from the lane regions.
+Partial blockages at the mouths would move the crowding one gcell out. We chose to keep every
+cell out of a channel but those that work at its macros' pins: during global placement each
+phasor channel is an exclusive fence for its two macros' pin cells and BIST comparators, and
+the four accumulator channels one fence for the accumulator, its pin cells and comparators
+(specification, section Floorplan). The fences removed the cause in both kinds of channel. A
+check of the first try (phasor channels alone) showed the loop's 16 x 32 multiply, 711 cells,
+in the north-east accumulator channel, with the same detour and a global-route estimate of
+-1.41 ns on it, so the accumulator channels were fenced too.
+
+The fences exposed an old fault of the floorplan script: the lanes' member list gives names
+without escapes, the database with them, so the pin cells of named flops (the read-data
+flops) had stayed in their lanes' regions in run 20 rather than at their macro. They now go to
+the channel.
+
+.. list-table:: Global route before detailed routing
+   :header-rows: 1
+
+   * - try (run 21 unless named)
+     - overflowing edges
+     - tracks over
+   * - run 20
+     - 176 listed (summary 240)
+     - 291
+   * - phasor channels fenced
+     - 8
+     - 8 (Metal2 7, Metal3 1)
+   * - all channels fenced, comparators with their macros
+     - 5
+     - 5 (Metal2)
+   * - the same, corridor between the pairs 100 um (runs 21 to 24)
+     - 0
+     - 0
+
+The five edges of the second try were each one track over, two of them in or at the corridor
+between the pairs and four under a pair of TopMetal1 straps, whose via stacks to the rails
+take tracks under them. More router iterations (150) left the same five. A corridor of 100 um
+in place of 80 um, which narrows the eastern lane regions by 20 um, ended with none, at 4 and
+at 8 threads. The layout picture is ``runs/l4_layout.png`` and the congestion picture
+``runs/l4_congestion.png``, both of run 24.
+
+Class 2: routed timing that placement and clock trees did not see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 20's worst routed path, -0.467 ns into ``u_mbist.mismatch[2]``, started at
+``u_mbist.expect_stage2[17]`` (664, 1036 um), the BIST's expected data, which one register
+broadcasts to the comparators of all 13 macros, and not at a macro. It ran through two
+``sg13g2_inv_1`` of an earlier repair, one in the west pair's channel, over routed nets of 220,
+925 and 695 um, to an ``xnor2`` south of the channel (766, 431 um) beside the read-data flops of
+accumulator macro 2, then back up into the channel to an ``or4`` and a ``nor4`` (778, 669 um)
+over 721 um, down again over 511 um, and 278 um to the mismatch flop. Placement had the channel
+cells a straight hop from the logic north and south; the route had to go round the macro. The
+last worst path of run 20, into ``mismatch[8]`` (+0.231 ns), is the same broadcast bit through
+the same two inverters:
+
+.. list-table:: Run 20's final path into ``mismatch[8]`` (``scripts/net_layers.py`` on its DEF)
+   :header-rows: 1
+
+   * - net, driver
+     - load at slow (fF)
+     - routed (um)
+     - by layer (um)
+   * - ``expect_stage2[17]`` Q to ``rebuffer20233``
+     - 57
+     - 221
+     - Metal5 154, Metal2 28, Metal4 21, Metal3 18
+   * - ``sg13g2_inv_1`` ``rebuffer20233``
+     - 191
+     - 942
+     - Metal5 611, Metal4 312
+   * - ``sg13g2_inv_1`` ``rebuffer20235``
+     - 176
+     - 771
+     - Metal5 421, TopMetal1 193, Metal4 109
+   * - ``nand4_1`` of the comparator
+     - 98
+     - 423
+     - Metal4 246, Metal5 160
+   * - ``nand2b_1``
+     - 96
+     - 449
+     - TopMetal1 237, Metal5 185
+   * - ``and2_1`` to ``mismatch[8]``
+     - 65
+     - 406
+     - Metal5 374
+
+The fences keep each comparator (the gates in front of ``mismatch[k]`` and the flop itself) in
+the channel of its macro, beside the read-data flops, so that only the broadcast crosses open
+rows. Run 24's worst BIST path, into ``mismatch[6]``, keeps +0.356 ns at slow, and the worst
+path of the design is now the accumulator's write data (+0.295 ns).
+
+Class 3: slew at sign-off that the flow's repair did not see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Net ``_017010_`` of run 20, from the sweep's ``a22oi_1`` south of the west pair to a ``nand4_1``
+in its channel, had a capacitance of 0.054 after routing and 0.058 in the extraction that the
+repair stage's second round repaired on (the extraction's units). That round's placement moved
+the gate, its incremental route led the net round the lower macro (960 um, 405 of them on
+Metal5 and 94 on TopMetal1), and nothing repaired it again: the final extraction read 0.180,
+three times as much. Sign-off's extraction of the same layout read 0.180 too, to all six digits, because the flow extracts with sign-off's
+engine and rules; the flow's own limit report of run 20 listed the same two pins at 2.63 ns
+against 2.51 ns. The two extractions did not differ, so the 25% hand was not the fault: the
+repair had seen the wire before its last route.
+
+We fixed the placement (the fences keep the sweep out of the channel), and the repair stage
+now extracts its last round and runs another round of limit repair on that extraction while any
+pin is over its slew, capacitance or fanout limit, up to two, and fails after them. With the
+placement fixed no pin was over after the scheduled rounds, so run 24 needed no limit round and
+no separate ECO stage. Checked on a bad input, the stage's test counted 19,018 pins over a
+limit of 0.3 ns and stopped with its error. ``electrical`` passed 28 of 28 in run 24, and the
+three pending rows went.
+
+``make l4-slew-compare`` gives the 40 pins nearest their slew limit at slow and the 40 longest
+nets in three extractions of run 24's layout. The first lines:
+
+.. code-block:: text
+
+   pin                                                          length   limit    repair     final   signoff
+   u_accum.g_bank[0].u_bank.u_buffer1.u_macro/A_BIST_DIN[41]        77   0.595     0.442     0.442     0.442
+   g_lane[1].u_lane.g_phasor[0].u_phasor.u_macro/A_BIST_DIN[26]    411   0.595     0.430     0.430     0.430
+   u_accum.g_bank[2].u_bank.u_buffer0.u_macro/A_BIST_DIN[21]        88   0.595     0.414     0.414     0.414
+
+   net                                                length    repair     final   signoff  (wire pF)
+   net35778                                             1683    0.2882    0.2882    0.2882
+   net35908                                             1681    0.1902    0.1902    0.1902
+   u_accum.g_bank\[2\].u_bank.u_buffer0.rdata\[13\]     1583    0.2899    0.2899    0.2899
+
+The flow's final extraction equals sign-off's on all 80 rows. The extraction the last round
+repaired on differs by at most 0.003 ns of slew, on three pins, and by at most 0.0045 pF (1.9%),
+on 16 of the 40 nets.
+The nearest pins are the SRAMs' BIST inputs, at 74% of their limit of 0.595 ns.
+
+Class 4: lane 3's read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,066 um net of run 20 was ``g_lane[3]...rdata[2]``, the read-data flop at the east pair's
+upper macro. Its loads were lane 3's phasor register, the BIST comparator, the host's table read
+and one more: the scan input of ``g_lane[1].u_lane.sum_q[1][1]`` at (510, 941 um). The scan
+stitch orders the flops in horizontal bands across the die, and that band crossed both pairs,
+so the chain stepped from the east side of the east pair to the west side of the west pair. No
+cell sat away from its lane, and the cause was the chain's order, not placement, so nothing was
+changed for it. With the read-data flops now at their macros the order differs, and run 24's
+longest net on a lane's read path is 565 um, lane 1's read data from the channel to its region
+(``make l4-lane-paths``: +6.76, +6.65, +6.83 and +6.79 ns for lanes 0 to 3).
+
+Class 5: DRC
+~~~~~~~~~~~~
+
+Run 24's whole sign-off ran ``drc`` with the pending list in place: 862 rules of the kit's deck
+and its density rules, every one clean but TM2.c, which its ``tool:`` row holds open. The GDS
+matches the database (``gds/wires``, ``gds/cells``).
+
+The kit's own deck (``make l4-kit-drc``, its default rules, 4 parts) ran once on run 22's GDS,
+whose layout is run 24's, in 63 minutes. It is no part of sign-off. It exited with an error on
+two rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - kit's deck (run 22's GDS)
+     - sign-off's ``drc`` (run 24)
+   * - TM2.c, TopMetal2 global density 25%
+     - 1
+     - 1, open on its ``tool:`` row
+   * - ``metal1_pin_Offgrid``
+     - 8,704, all on Metal1 pins in the SRAM macros' own layout (6,612 in the eight
+       accumulator macros, 2,048 in the four phasor macros, 44 reported in a macro cell's own
+       coordinates)
+     - not among its rules
+   * - every other rule
+     - 0
+     - 0
+
+The kit's SRAM layouts draw their Metal1 pins off the grid that this rule asks, as on 1.0's
+GDS; the block draws nothing in them.
+
+Class 6: unit areas
+~~~~~~~~~~~~~~~~~~~
+
+One synthesis at four lanes kept every unit below the top as a module (``make l4-unit-synth``)
+and measured 876,852 um2 against the flat netlist's 864,168 (+1.5%). Each lane measured 110,860
+um2, 0.7 to 1.2% over the fan-out estimate (``doc/tables/l4_units_kept.rst``); the kept lane is
+one module for all four and carries logic that the lane index removes in the flat netlist, so
+it is an upper bound. The regions would need 0.6 to 1.0% more, which fills them to at most
+72.4% against the 72% they are sized for, so they were not resized. The estimator measured
+3.5% over its estimate and the TAP 9.9%; neither has a region.
+
+Class 7: the shift mode's reference registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 22's whole sign-off ended ``SIGNOFF FAIL`` on ``sdc``: in the shift mode, ``scan_in[7]`` and
+``scan_out[7]`` took their budget from ``u_host_cdc.fabric_addr[14]``, a register that the clock
+does not reach there. The shift mode picks each clock's reference register before
+``functional_idle.sdc`` holds the AHB inputs, and that hold sets the enable of a synthesized
+clock gate in front of ``u_host_cdc.fabric_addr`` to 0. The timer then reads the gate as closed,
+although its test enable, held at 1 in shift, keeps it open, so 15 registers have no clock in the
+shift mode. Run 20 had picked another register by chance. The grade's sign-off now reads
+``l4/constraints/shift.sdc``, the project's shift mode with the holds sourced before the budgets;
+1.0's constraints are unchanged. On run 22's layout ``sdc`` then passed 31 of 31, and run 24's
+whole sign-off passed it.
+
+The 15 registers' shift paths stay untimed in sign-off's shift mode. In a session of OpenROAD's
+timer on run 22's layout with the AHB holds lifted, their scan inputs keep +0.143 ns of hold at
+fast and 49 ns of setup, and ``make l4-scan-flush`` shifts through them.
+
+Whole sign-off of run 24
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make l4-signoff SIGNOFF_ARGS=--record`` in a clean clone of b58292a with an empty build folder
+ran the flow (about 5 minutes to the routed database), the project's checks and the whole
+sign-off of ``signoff/fringe_tracker_l4.toml`` (36 minutes, 8 threads, beside the kit's deck of
+run 22). It ended ``SIGNOFF OPEN`` with 29 checks passed, ``drc`` open on TM2.c alone, and
+``frozen``, ``rebuilt``, ``levels`` and ``record`` not applicable (``--record`` wrote the grade's
+20 figures to ``runs/signoff.csv``). ``electrical``, ``sdc``, ``goals`` (6 of 6, the die area
+included), ``lvs``, ``routing``, ``ir`` (0.69% at 96.8 mW), ``faults`` (3 of 3), ``coverage``
+and ``mutants`` (30 of 30, 19 of 20) all passed. No row of ``signoff/pending`` is left for the
+grade but TM2.c.
+
+The project's checks on run 24's layout all passed: ``make l4-check-layout`` (die as specified,
+32,474 decaps with no gap, 162 spare groups at 2.13% of the cell area, farthest flop 139 um,
+57,545 logic cells, 69.5% utilization), ``l4-check-top-metal`` (nothing on TopVia2, TopMetal2
+or above), ``l4-check-tdo`` (``tdo_oe`` valid 1.882 ns after the falling edge), ``l4-scan-flush``
+(8 chains, 7 x 1,197 to 1,198 and 98), ``l4-xcheck``, ``l4-gate-mbist`` (13 macros within 11,823
+core cycles) and ``l4-fill-density``:
+
+.. list-table:: Fill density of run 24, global and least window
+   :header-rows: 1
+
+   * - layer
+     - global
+     - least window
+     - floor
+   * - Activ
+     - 38.92%
+     - 37.96%
+     - 35% / 25%
+   * - GatPoly
+     - 18.62%
+     -
+     - 15%
+   * - Metal1
+     - 39.75%
+     - 39.09%
+     - 35% / 25%
+   * - Metal2 to Metal5
+     - 37.4 to 41.6%
+     - 34.4% (Metal4) or more
+     - 35% / 25%
+   * - TopMetal1
+     - 31.0%
+     -
+     - 25%
+   * - TopMetal2
+     - 0%
+     -
+     - 25% (TM2.c, chip level)
+
+.. list-table:: Worst paths of run 24's sign-off, ns
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, worst endpoint
+     - hold, worst endpoint
+   * - ``func``, ``mbist``
+     - slow
+     - +0.295, ``u_accum.s3_data[2]`` to ``u_accum.g_bank[0].u_bank.macro_wdata[23]``
+     - +0.339, ``u_tap.u_status_sync.sync_out[3]``
+   * - ``func``, ``mbist``
+     - typical
+     - +2.231, ``m_axis_tready`` to ``u_loop.port_data[0][21]``
+     - +0.197, ``u_tap.u_status_sync.sync_out[12]``
+   * - ``func``, ``mbist``
+     - fast
+     - +2.814, ``m_axis_tready`` to ``u_loop.port_data[1][12]``
+     - +0.113, ``u_tap.instruction_shift[0]``
+   * - ``shift``
+     - slow
+     - +21.012, ``tms`` to ``u_tap.bsr_shift``
+     - +0.339
+   * - ``shift``
+     - typical
+     - +22.586
+     - +0.197
+   * - ``shift``
+     - fast
+     - +23.450
+     - +0.113
+
+The worst setup path goes from the accumulator's shared pipeline register to bank 0's write
+data; the pipeline stands in one of the fenced accumulator channels and drives all four banks.
+
+Tried and dropped
+~~~~~~~~~~~~~~~~~
+
+- Fencing the phasor channels alone: the loop's multiplier then sat in an accumulator channel
+  (8 edges over, -1.41 ns in the global route's estimate).
+- More rounds of the global router (150): the same five edges a track over.
+- Raising the repair stage's hand above 25%: not needed, since the extractions agree.
+
 Not run or not done
 -------------------
 
-- The grade's hand-off views, their ``rebuilt`` entries, its pin table and port budgets come
-  with its release.
-- ``drc`` was not run again after the pending rows were added.
-- The four-state simulator's bench runs (``bench-sim``) and the view check are not run for the
-  grade, in CI or here.
-- The unit table gives unnamed cells to units by fan-out, an estimate; no synthesis with the
-  units kept was run at four lanes.
+- The grade's hand-off views, their ``rebuilt`` entries, its pin table and port budgets, the
+  view check and the four-state simulator's bench runs (``bench-sim``) come with its release
+  1.0-L4; none is run for the grade in CI or here.
+- The kit's deck ran on run 22's GDS, not on run 24's. Both come from the same ``final.def``
+  through the same stream and fill steps.
+- The 15 registers of ``u_host_cdc.fabric_addr`` are untimed in sign-off's shift mode (class 7).
+- The scan chains' order still crosses the phasor pairs in bands; no read path depends on it
+  any longer, and it was left.
 - The mutant of the request synchronizer without reset survives at four lanes as at two.
 - The description of ``workload_baseline`` in ``tests/cases/make_cases.py`` says its block
   exponent is 3, where its notes give 4. It is left, because that case's files must stay as
   they are.
-

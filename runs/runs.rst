@@ -8,8 +8,8 @@ the clock tree is not a sign-off figure. Area is the synthesized standard-cell a
 ``signoff.csv`` holds the main figures of run 12's whole sign-off of 1.0 and of run 15's of
 1.1. The sign-off command wrote them (``SIGNOFF_ARGS=--record``, from a clean checkout for 1.0
 and from the working checkout of commit 0ac62e8, with only documents changed, for 1.1), and
-later whole runs are held to them within 2%. Run 20's whole sign-off wrote the rows of the
-four-lane grade, ``fringe_tracker_l4``. Rows 5 to 8 give the synthesis of the frozen RTL (commit
+later whole runs are held to them within 2%. Run 24's whole sign-off wrote the rows of the
+four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give the synthesis of the frozen RTL (commit
 2cf730f), 40,578 logic and 42,034 cells in all.
 
 .. list-table::
@@ -290,4 +290,52 @@ four-lane grade, ``fringe_tracker_l4``. Rows 5 to 8 give the synthesis of the fr
      - 0 router; sign-off TM2.c only
      - 54,656 synthesized, 58,913 logic after layout
      - 1,172,678 (sign-off)
+     - ``010_four_lane_grade.rst``
+   * - 21
+     - 647e300 to ca7301c (working checkout)
+     - 4
+     - four-lane grade, closure passes: macro channels fenced, limit rounds in the repair stage, a 100 um corridor between the phasor pairs; every project check passes
+     - +0.294 (flow)
+     - 0
+     - +0.113
+     - none (8, then 5 edges a track over on the way)
+     - 0 router
+     - 54,656 synthesized, 57,545 logic after layout
+     - 864,168
+     - ``010_four_lane_grade.rst``
+   * - 22
+     - ca7301c
+     - 4
+     - four-lane grade in a clean clone, whole sign-off FAIL on ``sdc`` (the shift mode's reference register for ``scan_in[7]``), 28 passed; kit's deck on its GDS
+     - +0.295 (sign-off)
+     - 0
+     - +0.113
+     - none
+     - 0 router; sign-off TM2.c only; kit's deck TM2.c and 8,704 SRAM pin markers
+     - 54,656 synthesized, 57,545 logic after layout
+     - 1,158,490 (sign-off)
+     - ``010_four_lane_grade.rst``
+   * - 23
+     - ca7301c
+     - 2
+     - releases 1.0 and 1.1 rebuilt from an empty build in a clean clone (views only): committed views byte for byte, netlists and ``final.def`` with released sums
+     -
+     -
+     -
+     - none
+     -
+     -
+     -
+     - ``README.rst``
+   * - 24
+     - b58292a
+     - 4
+     - four-lane grade closed, clean clone: whole sign-off OPEN on TM2.c alone (29 passed), same layout as runs 21 and 22
+     - +0.295 (sign-off)
+     - 0
+     - +0.113
+     - none
+     - 0 router; sign-off TM2.c only
+     - 54,656 synthesized, 57,545 logic after layout
+     - 1,158,490 (sign-off)
      - ``010_four_lane_grade.rst``

@@ -44,18 +44,18 @@ fringe_tracker_l4,bench_lanes,4
 fringe_tracker_l4,bench_latency_cycles,7788
 fringe_tracker_l4,bench_sustained_from_ns,429551
 fringe_tracker_l4,bench_sustained_to_ns,557479
-fringe_tracker_l4,cell_area_um2,1.17268e+06
+fringe_tracker_l4,cell_area_um2,1.15849e+06
 fringe_tracker_l4,core_area_um2,2.79507e+06
 fringe_tracker_l4,die_area_um2,2.81686e+06
 fringe_tracker_l4,excepted_endpoints,3015
 fringe_tracker_l4,exceptions,22
-fringe_tracker_l4,hold_slack_ns,0.112109
+fringe_tracker_l4,hold_slack_ns,0.113361
 fringe_tracker_l4,latency_tail_cycles,108
 fringe_tracker_l4,max_delays_ns,93.333
 fringe_tracker_l4,period_ns,8.333
-fringe_tracker_l4,power_mw,97.8026
-fringe_tracker_l4,setup_slack_ns,0.231922
+fringe_tracker_l4,power_mw,96.8167
+fringe_tracker_l4,setup_slack_ns,0.295243
 fringe_tracker_l4,sustained_frame_lane_cycles,30720
 fringe_tracker_l4,synth_cells,54643
-fringe_tracker_l4,timed_endpoints,58093
-fringe_tracker_l4,wire_length_um,4.39068e+06
+fringe_tracker_l4,timed_endpoints,58089
+fringe_tracker_l4,wire_length_um,4.13461e+06
