@@ -563,7 +563,9 @@ gate-mbist: gate-netlist
 	$(call gate_run,mbist,$(GATE_NETLIST),+test=mbist +label=$(notdir $(GATE_NETLIST)))
 
 # The bench's runs in the four-state simulator, each judged by its last BENCH line: the design's
-# own bench from design.json, then the second bench of signoff/$(TOP).toml.
+# own bench from its design description (DESIGN_JSON), then the second bench of the sign-off
+# configuration.
+DESIGN_JSON ?= design.json
 BENCH_FILES := tb/ft_tb_protocol.sv tb/ft_tb_boundary_register.sv tb/fringe_tracker_tb.sv
 INSIDE_FILES := +define+FT_TB_INSIDE tb/ft_tb_inside.sv
 
@@ -571,7 +573,7 @@ INSIDE_FILES := +define+FT_TB_INSIDE tb/ft_tb_inside.sv
 bench-sim:
 	@mkdir -p build/bench-sim
 	@python3 -c 'import json, tomllib; \
-		print("\n".join("main " + args for args in json.load(open("design.json"))["bench"]["plusargs"])); \
+		print("\n".join("main " + args for args in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"])); \
 		print("\n".join("inside " + args for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] for args in bench["plusargs"]))' \
 		> build/bench-sim/runs.txt
 	@failed=0; while read -r set args; do \
@@ -586,19 +588,54 @@ bench-sim:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Everything from a clean checkout to the filled GDS and the views, the project's own checks, and
-# the whole sign-off run, for release 1.0 and then for the ECO of 1.1 (eco/eco.mk). Their failures
-# are the open items in signoff/pending. SIGNOFF_ARGS passes options to both whole runs, such as
-# --record.
-.PHONY: signoff
+# Everything from a clean checkout to the filled GDS and the views, the project's own checks, the
+# whole sign-off run and the release run, for release 1.0, then for the ECO of 1.1 (eco/eco.mk),
+# then for the four-lane grade's release 1.0-L4 (l4/l4.mk), one sign-off at a time. The whole runs'
+# failures are the open items in signoff/pending; a release run allows nothing open, so it fails
+# while any item is. SIGNOFF_ARGS passes options to the three whole runs, such as --record. Each
+# configuration's verdicts stand at the end of its log in build/signoff/.
+RELEASE_RUNS := 1.0:$(SIGNOFF_CONFIG):full 1.1:signoff/$(TOP)_eco1.toml:eco1 1.0-L4:signoff/$(TOP)_l4.toml:l4
+
+.PHONY: signoff signoff-1.0
 signoff: gds views
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.1 || status=1; \
+	$(MAKE) --no-print-directory l4-signoff || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0-L4 || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS and views of 1.0"; \
+	$(MAKE) --no-print-directory release-verdicts; \
+	exit $$status
+
+signoff-1.0: gds views
 	@status=0; \
 	for step in final-timing check-layout check-top-metal check-tdo check-views scan-order scan-flush xcheck gate-mbist; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# $(RELEASE) is 1.0, 1.1 or 1.0-L4: its configuration's run at the release bars, into
+# build/signoff/release-NAME.
+.PHONY: release-run release-verdicts
+release-run:
+	@entry=$$(printf '%s\n' $(RELEASE_RUNS) | grep "^$(RELEASE):"); \
+	test -n "$$entry" || { echo "release-run: RELEASE is one of 1.0, 1.1, 1.0-L4"; exit 1; }; \
+	config=$$(echo $$entry | cut -d: -f2); name=$$(echo $$entry | cut -d: -f3); \
+	$(SIGNOFF) run $$config --release --out build/signoff/release-$$name
+
+# The last line of each whole run's and release run's log, by release.
+release-verdicts:
+	@for entry in $(RELEASE_RUNS); do \
+		release=$$(echo $$entry | cut -d: -f1); name=$$(echo $$entry | cut -d: -f3); \
+		for run in $$name release-$$name; do \
+			verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+				build/signoff/$$run/report.json 2>/dev/null || echo "no report"); \
+			printf '%-7s %-14s SIGNOFF %s\n' $$release $$run "$$verdict"; \
+		done; \
+	done
 
 # CI
 # Every step runs even after one fails, and the last line counts them.

@@ -62,12 +62,12 @@ L4_LAYOUT_ARGS := --die $(L4_DIE) --cells 54806 --limits signoff/$(TOP)_$(L4_NAM
 
 L4_MAKE = $(MAKE) --no-print-directory -C $(L4_ROOT) L4_INNER=1 LANES=4 THREADS=$(THREADS) \
 	FLOW_BUILD=$(L4_FLOW) GATE_BUILD=$(CURDIR)/$(L4_BUILD)/gate SIGNOFF_CONFIG=$(L4_CONFIG) \
-	CHECK_LAYOUT_ARGS="$(L4_LAYOUT_ARGS)"
+	DESIGN_JSON=l4/design.json CHECK_LAYOUT_ARGS="$(L4_LAYOUT_ARGS)"
 
 # Flow stages and the checks that run in the grade's tree.
 L4_TARGETS := synth floorplan global-place place timing picture cts route eco gds final-timing \
 	check-floorplan check-layout check-top-metal check-tdo scan-flush xcheck gate-mbist equivalence \
-	layout-picture congestion-picture fill-density scan-order
+	layout-picture congestion-picture fill-density scan-order bench-sim
 .PHONY: $(addprefix l4-,$(L4_TARGETS))
 $(addprefix l4-,$(L4_TARGETS)): l4-%: $(L4_ROOT)/ready
 	+$(L4_MAKE) $*
@@ -99,6 +99,7 @@ l4-slew-compare: $(L4_ROOT)/ready
 	@head -n 12 $(L4_FLOW)/reports/slew_compare.rpt
 
 include l4/units.mk
+include l4/views.mk
 
 # The kit's own DRC deck, with its default rules, on the grade's final GDS. It is no part of
 # sign-off and exits with an error while any rule fails; the counts by rule are written either way.
@@ -119,20 +120,22 @@ l4-kit-drc:
 l4-early: l4-place
 	$(call early_run,$(L4_CONFIG),$(L4_BUILD)/flow/6_place.def,build/signoff/l4-early)
 
-# The grade's GDS, the project's own checks on it and its whole sign-off. Views come with the
-# grade's release.
+# The grade's GDS and views, the project's own checks on them and its whole sign-off.
 L4_CHECKS := final-timing check-layout check-top-metal check-tdo scan-order scan-flush xcheck gate-mbist fill-density
 
 .PHONY: l4-signoff
-l4-signoff: l4-gds l4-sources
+l4-signoff: l4-gds l4-views l4-sources
 	@status=0; \
 	for step in $(L4_CHECKS); do \
 		$(L4_MAKE) $$step || status=1; \
 	done; \
+	$(MAKE) --no-print-directory l4-check-views || status=1; \
 	$(SIGNOFF) run $(L4_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(L4_NAME) || status=1; \
 	exit $$status
 
-# CI runs for the grade what it runs for 1.0, but the four-state bench and the view check.
-CI_STEPS += l4-function l4-place l4-equivalence l4-early l4-check-floorplan l4-scan-flush l4-xcheck l4-gate-mbist
+# CI runs for the grade what it runs for 1.0: the four-state bench in the grade's tree, and the
+# view check on the committed views of the grade.
+CI_STEPS += l4-function l4-bench-sim l4-check-views l4-place l4-equivalence l4-early l4-check-floorplan \
+	l4-scan-flush l4-xcheck l4-gate-mbist
 
 endif

@@ -102,10 +102,20 @@ def microns(text):
     return float(text.replace(",", ""))
 
 
-def read_integration(path):
-    """Die, keep-out, the block's layers and its supply pins from the integration notes and
-    their generated pin table."""
+def section_text(lines, title):
+    """The lines of the section with the given title, up to the next section of its level."""
+    start = section_start(lines, title)
+    end = next((index for index in range(start + 2, len(lines) - 1)
+                if lines[index] and re.fullmatch(r"-+", lines[index + 1])), len(lines))
+    return "\n".join(lines[start:end])
+
+
+def read_integration(path, section=None, pins=None):
+    """Die, keep-out, the block's layers and its supply pins from the integration notes (or one
+    section of them) and their generated pin table."""
     text = Path(path).read_text()
+    if section:
+        text = section_text(text.splitlines(), section)
     patterns = {
         "die": r"the die is ([\d,.]+) x ([\d,.]+) um",
         "keepout": r"holds a ([\d,.]+) x ([\d,.]+) um keep-out",
@@ -126,7 +136,7 @@ def read_integration(path):
         "supply_layer": found["supply"][2],
         "supply_pins": {},
     }
-    table = Path(path).parent / "tables" / "pins.rst"
+    table = Path(pins) if pins else Path(path).parent / "tables" / "pins.rst"
     row = re.compile(r"^\s*``(VDD|VSS)``\s+\w+\s+\w+\s+(\w+)\s+([\d,.]+)\s+([\d,.]+)\s+([\d.]+) x ([\d.]+)\s*$")
     for line in table.read_text().splitlines():
         match = row.match(line)
@@ -463,10 +473,21 @@ def group_of(name):
     return None
 
 
-def check_liberty(checks, corner, view, ports, allowed, chains, shift_clocks):
+# Port groups and ports that a model of one mode holds still, and so must give no setup or hold
+# arc: the functional model has scan_en, test_mode and scan_in held as outside shift, and the
+# shift model the stream, correction and AHB inputs as the tester holds them, and test_mode,
+# which stays at 1 through a test. The shift model leaves scan_en free, so that its arcs time the
+# switch between shift and capture.
+HELD = {"func": ("test",), "shift": ("west stream", "east corrections", "south AHB", "test_mode")}
+
+
+def check_liberty(checks, corner, view, ports, allowed, chains, shift_clocks, model=None):
     pins = view["pins"]
-    print(f"Liberty {corner}: {view['voltage']:g} V, {view['temperature']:g} C, "
+    label = f"{model} {corner}" if model else corner
+    held = HELD[model] if model else ()
+    print(f"Liberty {label}: {view['voltage']:g} V, {view['temperature']:g} C, "
           f"area {view['area']:.0f} um2, {len(pins)} pins")
+    corner = label
 
     names = set(ports)
     checks.check(f"{corner} pins", set(pins) == names,
@@ -497,6 +518,10 @@ def check_liberty(checks, corner, view, ports, allowed, chains, shift_clocks):
         group = group_of(name)
         for kind, related in found:
             summary[group][(kind, related)] += 1
+        if group in held or name in held:
+            if port["direction"] == "in" and any(kind in ("setup", "hold") for kind, _ in found):
+                missing.append(f"{name} is held in {model} but has {' and '.join(sorted(f'{kind} {clock}' for kind, clock in found))}")
+            continue
         if name in allowed:
             if not found:
                 unarced[group].append(name)
@@ -511,9 +536,12 @@ def check_liberty(checks, corner, view, ports, allowed, chains, shift_clocks):
                          for (kind, related), count in sorted(summary[group].items(), key=lambda item: (item[0][1], item[0][0])))
         members = sum(1 for name in ports if group_of(name) == group)
         extra = f"; no arc, as allowed: {', '.join(unarced[group])}" if unarced[group] else ""
+        extra += f"; held in {model}, no setup or hold arc required" if group in held else ""
+        extra += "".join(f"; {name} held in {model}" for name in held if group_of(name) == group)
         print(f"  {group} ({members} ports): {arcs}{extra}")
     checks.check(f"{corner} arcs", not missing,
-                 "every port has its arcs" if not missing else f"{len(missing)} missing: {'; '.join(missing[:6])}")
+                 ("every port has its arcs" + (f", and no input of {', '.join(held)} has one" if held else ""))
+                 if not missing else f"{len(missing)} missing: {'; '.join(missing[:6])}")
 
     for name in sorted(name for name in ports if ports[name]["clock"].endswith(" falling")):
         late = [arc["delay"] for arc in pins.get(name, {"arcs": []})["arcs"]
@@ -532,7 +560,7 @@ def delay_arcs(view):
     return found
 
 
-def check_corners(checks, corners, views):
+def check_corners(checks, corners, views, model=None):
     """Each corner's delays lie between its neighbours', so that no view holds another's."""
     delays = [delay_arcs(views[corner]) for corner in corners]
     common = set(delays[0]).intersection(*delays[1:])
@@ -542,7 +570,7 @@ def check_corners(checks, corners, views):
     ordered = voltages == sorted(set(voltages))
     key = ("tdo", "falling_edge", "tck")
     example = " > ".join(f"{delay[key]:.3f}" for delay in delays) if key in common else "none"
-    checks.check("corners", common and not unordered and ordered,
+    checks.check(f"{model} corners" if model else "corners", common and not unordered and ordered,
                  f"{len(common)} clock-to-output and clock tree delays, each {' > '.join(corners)}"
                  f" (tdo {example} ns), supply {' < '.join(f'{voltage:g}' for voltage in voltages)} V"
                  + (f"; out of order: {', '.join(' '.join(key) for key in unordered[:6])}" if unordered else ""))
@@ -629,7 +657,7 @@ def check_headers(checks, files):
     commits = {}
     for path in files:
         first = Path(path).read_text().split("\n", 1)[0]
-        match = re.search(r"Generated by make views from commit ([0-9a-f]{40}( with local changes)?)", first)
+        match = re.search(r"Generated by make (?:\w+-)?views from commit ([0-9a-f]{40}( with local changes)?)", first)
         commits[Path(path).name] = match.group(1) if match else None
     found = set(commits.values())
     checks.check("headers", len(found) == 1 and None not in found,
@@ -643,6 +671,11 @@ def main():
     parser.add_argument("--top", required=True, help="the block's name")
     parser.add_argument("--corners", nargs="+", required=True, help="Liberty corners, slowest first")
     parser.add_argument("--modes", nargs="+", required=True, help="modes of the SDC views")
+    parser.add_argument("--models", nargs="+", choices=sorted(HELD),
+                        help="Liberty models by mode, TOP_MODEL_CORNER.lib, each read in its own mode;"
+                             " without it one model a corner, TOP_CORNER.lib, with every arc")
+    parser.add_argument("--section", help="the section of the integration notes that gives this block's outline")
+    parser.add_argument("--pins", help="the generated pin table (default: tables/pins.rst beside the notes)")
     parser.add_argument("--tech-lef", required=True, help="the technology LEF")
     parser.add_argument("--interface", required=True, help="the interface document with the port table")
     parser.add_argument("--integration", required=True, help="the integration notes")
@@ -652,7 +685,10 @@ def main():
 
     views = Path(arguments.views)
     top = arguments.top
-    files = [views / f"{top}.lef"] + [views / f"{top}_{corner}.lib" for corner in arguments.corners] + \
+    models = arguments.models or [None]
+    liberty_files = {(model, corner): views / (f"{top}_{model}_{corner}.lib" if model else f"{top}_{corner}.lib")
+                     for model in models for corner in arguments.corners}
+    files = [views / f"{top}.lef"] + list(liberty_files.values()) + \
             [views / f"{top}_{mode}.sdc" for mode in arguments.modes]
     checks = Checks()
     try:
@@ -660,7 +696,7 @@ def main():
         if missing:
             raise ValueError(f"no view {', '.join(missing)}")
         ports = read_ports(arguments.interface)
-        notes = read_integration(arguments.integration)
+        notes = read_integration(arguments.integration, arguments.section, arguments.pins)
         settings = read_settings(arguments.settings)
         chains, shift_clocks = chain_clocks(settings)
         config = tomllib.loads(Path(arguments.config).read_text())
@@ -671,11 +707,12 @@ def main():
             raise ValueError(f"ports in no group: {ungrouped}")
 
         check_headers(checks, files)
-        liberty = {}
-        for corner in arguments.corners:
-            liberty[corner] = liberty_cell(views / f"{top}_{corner}.lib", top)
-            check_liberty(checks, corner, liberty[corner], ports, allowed, chains, shift_clocks)
-        check_corners(checks, arguments.corners, liberty)
+        for model in models:
+            liberty = {}
+            for corner in arguments.corners:
+                liberty[corner] = liberty_cell(liberty_files[(model, corner)], top)
+                check_liberty(checks, corner, liberty[corner], ports, allowed, chains, shift_clocks, model)
+            check_corners(checks, arguments.corners, liberty, model)
         check_lef(checks, read_block_lef(views / f"{top}.lef", top), ports, read_layers(arguments.tech_lef), notes)
     except (OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  views not read: {error}")

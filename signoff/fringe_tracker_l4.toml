@@ -131,3 +131,48 @@ build = "sh tests/gate/plant_fault.sh bist_data build/l4/flow/final.v"
 command = "make l4-gate-mbist"
 says = "GATE MBIST FAIL"
 needs = ["build/l4/flow/final.v"]
+
+
+# HAND-OFF VIEWS
+# Written by make l4-views from the grade's final database; the two Liberty models a corner are
+# those of the functional modes and of shift.
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker.lef"
+built = "build/l4/flow/views/fringe_tracker.lef"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_func_slow.lib"
+built = "build/l4/flow/views/fringe_tracker_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_func_typ.lib"
+built = "build/l4/flow/views/fringe_tracker_func_typ.lib"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_func_fast.lib"
+built = "build/l4/flow/views/fringe_tracker_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_shift_slow.lib"
+built = "build/l4/flow/views/fringe_tracker_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_shift_typ.lib"
+built = "build/l4/flow/views/fringe_tracker_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_shift_fast.lib"
+built = "build/l4/flow/views/fringe_tracker_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_func.sdc"
+built = "build/l4/flow/views/fringe_tracker_func.sdc"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_mbist.sdc"
+built = "build/l4/flow/views/fringe_tracker_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/l4/fringe_tracker_shift.sdc"
+built = "build/l4/flow/views/fringe_tracker_shift.sdc"
