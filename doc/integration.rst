@@ -338,21 +338,162 @@ procedure.
 Four-lane grade
 ---------------
 
-The four-lane grade ``fringe_tracker_l4`` has the ports, pin sides, pin layers, supply scheme
-and TAP of release 1.0, on a larger outline:
+The four-lane grade ``fringe_tracker_l4``, released as 1.0-L4, is release 1.0's function at
+``LANES`` = 4: ``ID`` reads 0x46540100, a write to a read-only register is answered OKAY, and
+``CAPS`` tells four lanes. The change of release 1.1 is not in it. It has the ports, pin sides,
+pin layers, supply scheme, TAP, resets and scan pins of release 1.0, and the sections above hold
+for it but where this section says otherwise. Its figures come from run 24, the whole sign-off
+of its closed layout, whose ``final.def`` every later build of the grade gave again bit for bit
+(run record *Four-lane grade*, section Closure, and *Release 1.0-L4*). Its tables are generated
+into ``doc/tables/l4/`` by ``make l4-notes-tables L4_NOTES_RUN=24``.
 
-- The die is 1,987.20 x 1,417.50 um (2.817 mm2), with the same margins of the rows to its
-  edges.
-- The keep-out is the 120 x 120 um north-east corner, from x = 1,867.20 to 1,987.20 um and
-  y = 1,297.50 to 1,417.50 um.
-- The twelve supply pins stand where the chip's two rows of TopMetal2 straps, at 25% and 75% of
-  this height, cross the block's TopMetal1 straps at 1/6, 1/2 and 5/6 of this width.
-- West pins lie between y = 332.90 and 1,082.42 um, east pins between y = 23.78 and
-  1,158.02 um, and south pins between x = 1,315.44 and 1,964.80 um.
+Outline, keep-out and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's hand-off views, pin table and port budgets come with its release. Its layout is
-closed up to them: run 24 signed it off with TM2.c open on its ``tool:`` row alone, at 96.8 mW
-of the four-lane workload and 0.69% of static drop with the supply taps above (run record
-*Four-lane grade*, section Closure). Its sign-off reads the shift mode from
-``l4/constraints/shift.sdc``, which holds the functional inputs before the port budgets; the
-chip's shift constraints should do the same.
+For the grade the die is 1,987.20 x 1,417.50 um (2.817 mm2, 1.402:1) with its origin at the
+lower left corner, 120.96 um wider and 83.16 um taller than 1.0's, with the same margins of the
+rows to its edges. Its north-east corner holds a 120 x 120 um keep-out for the chip's monitor,
+from x = 1,867.20 to 1,987.20 um and y = 1,297.50 to 1,417.50 um, empty on every layer and open
+in the abstract LEF as in 1.0. The block draws on Metal1 to TopMetal1. TopMetal2 over the whole
+block is the chip's, and the block has nothing on it or on TopVia2, fill included (``make
+l4-check-top-metal`` on run 24's GDS).
+
+Supply straps and taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 straps cross the grade in two rows, at 25% and 75% of its height
+(y = 354.375 and 1,063.125 um), each row a VDD strap and a VSS strap 30 um apart, VDD below. The
+block's supply pins are 6 x 10 um TopMetal1 rectangles under them, where they cross the block's
+TopMetal1 straps at 1/6, 1/2 and 5/6 of its width, six a rail:
+
+- VDD at x = 326.2, 988.6 and 1,651.0 um, y = 339.375 and 1,048.125 um (centres);
+- VSS at x = 336.2, 998.6 and 1,661.0 um, y = 369.375 and 1,078.125 um (centres).
+
+The chip drops a via stack from each strap onto each of these twelve pins. They are the only
+supply connections of the grade, and its sign-off takes them as its ideal sources. The ``VDD``
+and ``VSS`` rows of the grade's pin table below give the same places, and ``make
+l4-check-views`` holds the LEF's supply pins to them.
+
+Pins
+~~~~
+
+The 204 signal pins stand on the edges of 1.0, each a 0.2 um wide shape that touches the die's
+edge: west pins on Metal3 between y = 333.06 and 1,073.10 um, east pins on Metal3 between
+y = 451.50 and 1,152.06 um, and south pins on Metal2 between x = 1,315.68 and 1,964.64 um. The
+north edge has none. The chip's clock and reset entry points are:
+
+- ``clk_core`` on the west edge at y = 639.66 um, and ``rst_core_n`` at y = 333.06 um;
+- ``clk_fabric`` on the south edge at x = 1,413.60 um, and ``rst_fabric_n`` at x = 1,326.24 um;
+- ``tck`` at x = 1,321.44 um and ``trst_n`` at x = 1,415.52 um on the south edge.
+
+The table below gives every pin shape of run 24's ``final.def``.
+
+.. include:: tables/l4/pins.rst
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+In the sustained four-lane workload (bench ``+test=workload +case=workload_l4``, frames of
+7,680 cycles) the grade draws 96.8 mW at the typical corner (run 24), against 73.4 mW for 1.0,
+and 121.0 mW at 1.25 times that workload. Static drop from the twelve pins is 0.69% on VDD
+(8.24 mV) and 0.49% on VSS (5.91 mV) at 96.8 mW (run 24), so 0.86% (10.3 mV) and 0.62%
+(7.39 mV) at 1.25 times. Of the 2% that the requirements allow at 1.25 times the workload, the
+chip's straps, vias and bumps may therefore add at most 1.14% on VDD and 1.38% on VSS.
+
+.. include:: tables/l4/power.rst
+
+Port budgets and slack
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of 1.0 hold unchanged. The table gives the grade's worst slack at each port group
+when the chip takes its whole budget, from run 24's whole sign-off, made by ``make
+l4-notes-tables`` as ``make port-slack`` makes 1.0's. The grade's ``shift`` mode holds the
+functional inputs before the port budgets are set (``l4/constraints/shift.sdc``); the chip's
+shift constraints should do the same, for the reason given under Known limits below.
+
+.. include:: tables/l4/port_slack.rst
+
+Clocks
+~~~~~~
+
+The grade's trees are longer than 1.0's. The table comes from run 24's ``final.odb`` as
+1.0's does; the SRAM clock pins again lead the registers on purpose.
+
+.. include:: tables/l4/clocks.rst
+
+Scan and test time
+~~~~~~~~~~~~~~~~~~
+
+The eight chains keep 1.0's ports, clocks and shift procedure. Seven chains on ``clk_core``
+hold 1,197 or 1,198 flops (1.0: 1,040 or 1,041) and the chain on ``clk_fabric`` 98; the 162
+spare flops are on none. At the 20 MHz shift clocks a load of the longest chain takes 1,198
+shifts, 59.9 us (1.0: 52.1 us), and a pattern with its overlapped unload and one capture cycle
+about 60 us, so N patterns take about N x 60 us plus one unload. The grade's order file,
+``fringe_tracker.scan_order``, is written by ``make l4-views`` from the final netlist; its checksum
+is in the release record. Capture has not been simulated, and no pattern count is known.
+
+.. include:: tables/l4/scan_chains.rst
+
+Memory BIST
+~~~~~~~~~~~
+
+The grade has the same 13 macros, the same BIST, the same procedure from the TAP or the host and
+the same result bits as 1.0. On run 24's final netlist, ``make l4-gate-mbist`` started a run
+from the TAP and read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the start (the
+BIST's own 11,275 cycles plus the start handshake and the check's polling), about 99 us at
+120 MHz.
+
+Delay-line controller
+~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes a frame is 7,680 ``clk_core`` cycles (64 us at 120 MHz) in place of 1.0's 15,360,
+so the delay-line controller receives six corrections twice as often, one set every 64 us, and
+must accept them at that rate. The latency from a frame's last stream word to its sixth
+correction stays within 7,936 cycles (the frame plus a tail of at most 256; the bench measured
+7,788, run 24), against 15,616 for 1.0. The east stream's handshake and budget are those of 1.0,
+and ``m_axis_tready`` held low longer than a frame makes the grade drop frames as 1.0 does
+(*fringe_tracker interface*).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make l4-views`` writes the grade's views into ``build/l4/flow/views/`` from its final
+database, one view a session: the abstract LEF, Liberty at slow, typical and fast, the SDC of
+each mode, the netlist, the GDS with fill, the parasitics of each corner and the scan order.
+The LEF, the Liberty and SDC files are committed in ``views/l4/``, each with a first line that
+names ``make l4-views`` and the commit of the grade's sources, and sign-off's ``rebuilt`` check
+holds them equal to what a checkout builds. The netlist, GDS, parasitics and scan order stay
+built; their sizes and SHA-256 sums are in the release record.
+
+The grade's Liberty comes as two models a corner, each written from constraints of its own
+mode and read by ``make l4-check-views`` in that mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - times the chip's modes
+     - held in the model
+   * - ``fringe_tracker_func_slow.lib``, ``_typ``, ``_fast``
+     - ``func`` and ``mbist`` (functional clocks)
+     - ``scan_en``, ``test_mode`` and ``scan_in`` at 0, as the chip holds them; no scan or
+       test-mode arcs, and the reset pins' arcs pass the synchronizers
+   * - ``fringe_tracker_shift_slow.lib``, ``_typ``, ``_fast``
+     - ``shift`` (50 ns shift clocks)
+     - ``scan_en`` and ``test_mode`` at 1, the stream, correction and AHB inputs held still; the
+       scan, test and TAP pins keep their arcs
+
+The SDC views are ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc`` and
+``fringe_tracker_shift.sdc``, the last from the grade's own shift mode. Capture with
+``test_mode`` at 1 and ``scan_en`` at 0 is no mode of the block's sign-off, and neither model
+times it.
+
+Known limits
+~~~~~~~~~~~~
+
+- In ``shift``, 15 registers of ``u_host_cdc.fabric_addr`` have no clock in the timer, because
+  it reads their synthesized clock gate as closed when the held AHB inputs put its enable at 0,
+  although ``scan_en`` opens it through the test enable. Their shift paths were timed only in a
+  session with the functional inputs free (+0.143 ns of hold at fast, run 24's layout). The
+  shift model carries the chains' end flops, which are not among them.
+- TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
