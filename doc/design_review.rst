@@ -399,11 +399,11 @@ Four-lane grade
 
 The four-lane grade ``fringe_tracker_l4`` is the frozen RTL at ``LANES`` = 4
 on a floorplan of its own (*fringe_tracker specification*, section Four-lane
-grade). G1 to G4 come from a reading of the four-lane plan against the
-requirements and release 1.0. G3 concerns the grade's hand-off views and
-comes with its release. K1 to K7 are the hazards that four lanes bring to a
-design that was closed at two. Runs 17 and 18 are in
-``runs/010_four_lane_grade.rst``.
+grade). G1 to G5 come from a reading of the four-lane plan against the
+requirements and release 1.0. K1 to K7 are the hazards that four lanes bring to a
+design that was closed at two. Runs 17 to 24 are in
+``runs/010_four_lane_grade.rst`` and run 25, release 1.0-L4, in
+``runs/011_release_1_0_l4.rst``. Each G row ends with what closed it.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,10 @@ design that was closed at two. Runs 17 and 18 are in
        global route overflowed (run 18).
      - The floorplan's region table (run 20) and ``make l4-lane-paths``, the
        placed paths from each lane's read-data flops to its phasor register
-       and on to its product (run 20)
+       and on to its product (run 20). Closed by the fenced channels and lane
+       regions of run 24, whose longest read-path net is 565 um and whose
+       sign-off is open on TM2.c alone; run 25 rebuilt that layout bit for bit
+       for release 1.0-L4.
    * - G2
      - The locked testbench holds ``ID`` at 0x46540100 and answers a write to
        a read-only register with OKAY, so the grade cannot carry the change
@@ -436,7 +439,24 @@ design that was closed at two. Runs 17 and 18 are in
        Carrying 1.1's change to it is a later job.
      - The locked bench at four lanes, ``make l4-function``: all eleven runs
        pass, and the design's bench alone catches 29 of 30 drawn mutants and
-       18 of 20 in control logic
+       18 of 20 in control logic. Closed by release 1.0-L4, which is 1.0's
+       function at four lanes: sign-off's ``bench``, ``coverage`` and
+       ``mutants`` at the release bars in run 25, and the four-state bench's
+       thirteen runs (``make l4-bench-sim``, run 25 and CI).
+   * - G3
+     - A Liberty written with ``scan_en`` and ``test_mode`` at 0 drops the arcs
+       that time shift, which the chip needs and the view check requires.
+     - moderate
+     - Two models a corner: one for the functional modes, with ``scan_en``,
+       ``test_mode`` and ``scan_in`` at 0, and one for shift, with the
+       functional inputs held and ``scan_en`` free, so that its arcs stay. The
+       integration notes name which model times which mode.
+     - ``make l4-check-views`` reads each model in its own mode: every port has
+       its arcs and no held input has one. It was seen to fail on the first
+       shift model, which held ``scan_en`` too (8 arcs missing at each corner).
+       Closed by the ten committed views of ``views/l4/``, held equal to the
+       build by sign-off's ``rebuilt`` (run 25) and read by the view check in
+       run 25 and in CI.
    * - G4
      - CI running only the grade's bench would let a change that breaks its
        floorplan, pins or taps land.
@@ -445,7 +465,23 @@ design that was closed at two. Runs 17 and 18 are in
        through placement, the equivalence of the placed netlist, the early
        sign-off checks, the floorplan and scan check and the gate-level
        checks on the placed netlist.
-     - ``make ci`` (the README gives each step's time)
+     - ``make ci`` (the README gives each step's time). Closed once the
+       grade's views landed: CI now also runs the grade's four-state bench
+       and its view check, so it runs for the grade all that it runs for 1.0.
+   * - G5
+     - The locked files bound less than they seem: sign-off allows 1.5 times
+       ``cells`` synthesized, the 54,806-cell figure predates the RTL freeze,
+       and the locked pending row ``*`` also matches 1.0's and 1.1's items.
+     - moderate
+     - ``cells`` is kept, as twice the level's own estimate. 1.0 and 1.1 must
+       leave only their TM2.c rows and rebuild with their released checksums,
+       and the grade's outline is locked as a die-area goal.
+     - ``signoff lock`` and each configuration's whole sign-off. Closed in run
+       25: ``make signoff`` in a clean clone beside the locked limits signed
+       off 1.0, 1.1 and 1.0-L4 in turn, each open on its TM2.c row alone with
+       ``lock`` passed; 1.0 and 1.1 rebuilt with their released sums; the
+       die-area goal holds (2,816,856 um2). ``signoff/pending`` lists
+       one TM2.c row for each configuration and nothing else.
    * - K1
      - The sweep's register drives the broadcast to four lanes, two of them
        across both phasor pairs.
@@ -495,7 +531,9 @@ Closure of the four-lane grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 C1 to C7 are the classes of violation that the grade's first pass (run 20) left, each traced
-to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``).
+to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``). Each row ends
+with what closed it. Run 25, the release run of 1.0-L4, rebuilt run 24's layout bit for bit from
+a clean clone and signed it off again (``runs/011_release_1_0_l4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +553,8 @@ to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``).
        at its macros' pins and their BIST comparators; the four accumulator channels hold the
        accumulator. The corridor between the phasor pairs is 100 um.
      - The global route before detailed routing, 0 edges over (run 24), and
-       ``runs/l4_congestion.png``
+       ``runs/l4_congestion.png``. Closed by the fences of commit 647e300 (run 21), with no
+       overflow again in runs 22, 24 and 25.
    * - C2
      - Routed timing fell 0.58 ns below the clock-tree figure into the BIST comparator, whose
        cells stood in a channel and reached the logic north and south only round a macro.
@@ -523,7 +562,8 @@ to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``).
      - The comparators are fenced with their macros' read-data flops, and no foreign cell
        stands in a channel.
      - The stage table of run 24: routed before repair +0.399 ns, sign-off +0.295 ns setup and
-       +0.113 ns hold; the repair stage takes 93 s
+       +0.113 ns hold; the repair stage takes 93 s. Closed by the same fences (run 21); sign-off's
+       ``slack`` passed in runs 24 and 25.
    * - C3
      - One net broke the slew limit at sign-off: the repair stage's last round moved its gate
        and rerouted it round a macro after repairing on the earlier extraction.
@@ -531,26 +571,31 @@ to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``).
      - The fences keep the gate out of the channel. The repair stage extracts its last round
        and repairs limits again while a pin is over, and fails after two rounds.
      - Sign-off's ``electrical`` 28 of 28 (run 24) and ``make l4-slew-compare``: the flow's
-       final extraction equals sign-off's on the 80 rows
+       final extraction equals sign-off's on the 80 rows. Closed by the limit rounds of commit
+       c685cb2 (run 21); ``electrical`` passed in runs 24 and 25.
    * - C4
      - One net of lane 3's read path spanned 1,066 um.
      - minor
      - None: the far load was a scan input in lane 1, a step of the chain's order across both
        pairs, and no cell stood away from its lane.
-     - ``make l4-lane-paths``, longest read-path net 569 um (run 24)
+     - ``make l4-lane-paths``, longest read-path net 565 um (run 24). Closed without a
+       change: the cause was read in run 21.
    * - C5
      - ``drc`` was not run after the pending rows were added, and the kit's own deck not on
        the grade's GDS.
      - minor
      - Run again; TM2.c stays the ``tool:`` row. The kit's deck also reports
        ``metal1_pin_Offgrid`` inside the SRAM macros' own layout, which sign-off does not judge.
-     - Sign-off's ``drc`` (run 24), ``make l4-kit-drc`` (run 22's GDS, the same layout)
+     - Sign-off's ``drc`` (run 24), ``make l4-kit-drc`` (run 22's GDS, the same layout).
+       Closed by those two runs; ``drc`` of runs 24 and 25 is open on TM2.c alone, and the kit's
+       deck was not run again on run 25's GDS.
    * - C6
      - The lane regions were sized from an estimate of each lane's area.
      - minor
      - Measured with the units kept: the lanes are 0.7 to 1.2% larger, which fills the regions
        to 72.4% at most, so they stay.
-     - ``make l4-unit-compare``, ``doc/tables/l4_units_kept.rst``
+     - ``make l4-unit-compare``, ``doc/tables/l4_units_kept.rst``. Closed by that measurement
+       (run 21's working checkout) without a change to the regions.
    * - C7
      - In the shift mode the port budgets of ``scan_in[7]`` and ``scan_out[7]`` took a
        reference register that the functional inputs' case analysis, sourced after them, cuts
@@ -559,4 +604,6 @@ to its cause in the closure (runs 21 to 24, ``runs/010_four_lane_grade.rst``).
      - The grade's shift mode (``l4/constraints/shift.sdc``) holds the functional inputs
        before the budgets. The 15 registers behind that gate stay untimed in shift.
      - Sign-off's ``sdc`` 31 of 31 (run 24); their shift paths timed with the holds lifted,
-       +0.143 ns hold at fast (run 22's layout)
+       +0.143 ns hold at fast (run 22's layout). Closed by commit 915cedf for the budgets
+       (``sdc`` passed in runs 24 and 25); the registers without a clock in shift stay a listed
+       weakness.
