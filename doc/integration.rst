@@ -343,12 +343,12 @@ The four-lane grade ``fringe_tracker_l4``, released as 1.0-L4, is release 1.0's 
 ``CAPS`` tells four lanes. The change of release 1.1 is not in it. It has the ports, pin sides,
 pin layers, supply scheme, TAP, resets and scan pins of release 1.0, and the sections above hold
 for it but where this section says otherwise. Its figures come from run 24, the whole sign-off
-of its closed layout, whose ``final.def`` every later build of the grade gave again bit for bit
-(run record *Four-lane grade*, section Closure, and *Release 1.0-L4*). Its tables are generated
+of its closed layout, whose ``final.def`` the release run 25 gave again bit for bit, with the
+same sign-off figures (run records *Four-lane grade*, section Closure, and *Release 1.0-L4*). Its tables are generated
 into ``doc/tables/l4/`` by ``make l4-notes-tables L4_NOTES_RUN=24``.
 
-Outline, keep-out and layers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Four-lane outline, keep-out and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For the grade the die is 1,987.20 x 1,417.50 um (2.817 mm2, 1.402:1) with its origin at the
 lower left corner, 120.96 um wider and 83.16 um taller than 1.0's, with the same margins of the
@@ -358,8 +358,8 @@ in the abstract LEF as in 1.0. The block draws on Metal1 to TopMetal1. TopMetal2
 block is the chip's, and the block has nothing on it or on TopVia2, fill included (``make
 l4-check-top-metal`` on run 24's GDS).
 
-Supply straps and taps
-~~~~~~~~~~~~~~~~~~~~~~
+Four-lane supply straps and taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's TopMetal2 straps cross the grade in two rows, at 25% and 75% of its height
 (y = 354.375 and 1,063.125 um), each row a VDD strap and a VSS strap 30 um apart, VDD below. The
@@ -374,8 +374,8 @@ supply connections of the grade, and its sign-off takes them as its ideal source
 and ``VSS`` rows of the grade's pin table below give the same places, and ``make
 l4-check-views`` holds the LEF's supply pins to them.
 
-Pins
-~~~~
+Four-lane pins
+~~~~~~~~~~~~~~
 
 The 204 signal pins stand on the edges of 1.0, each a 0.2 um wide shape that touches the die's
 edge: west pins on Metal3 between y = 333.06 and 1,073.10 um, east pins on Metal3 between
@@ -390,8 +390,8 @@ The table below gives every pin shape of run 24's ``final.def``.
 
 .. include:: tables/l4/pins.rst
 
-Power and IR drop
-~~~~~~~~~~~~~~~~~
+Four-lane power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the sustained four-lane workload (bench ``+test=workload +case=workload_l4``, frames of
 7,680 cycles) the grade draws 96.8 mW at the typical corner (run 24), against 73.4 mW for 1.0,
@@ -402,27 +402,27 @@ chip's straps, vias and bumps may therefore add at most 1.14% on VDD and 1.38% o
 
 .. include:: tables/l4/power.rst
 
-Port budgets and slack
-~~~~~~~~~~~~~~~~~~~~~~
+Four-lane port budgets and slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets of 1.0 hold unchanged. The table gives the grade's worst slack at each port group
 when the chip takes its whole budget, from run 24's whole sign-off, made by ``make
 l4-notes-tables`` as ``make port-slack`` makes 1.0's. The grade's ``shift`` mode holds the
 functional inputs before the port budgets are set (``l4/constraints/shift.sdc``); the chip's
-shift constraints should do the same, for the reason given under Known limits below.
+shift constraints should do the same, for the reason given under `Four-lane known limits`_.
 
 .. include:: tables/l4/port_slack.rst
 
-Clocks
-~~~~~~
+Four-lane clocks
+~~~~~~~~~~~~~~~~
 
 The grade's trees are longer than 1.0's. The table comes from run 24's ``final.odb`` as
 1.0's does; the SRAM clock pins again lead the registers on purpose.
 
 .. include:: tables/l4/clocks.rst
 
-Scan and test time
-~~~~~~~~~~~~~~~~~~
+Four-lane scan and test time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight chains keep 1.0's ports, clocks and shift procedure. Seven chains on ``clk_core``
 hold 1,197 or 1,198 flops (1.0: 1,040 or 1,041) and the chain on ``clk_fabric`` 98; the 162
@@ -434,8 +434,8 @@ is in the release record. Capture has not been simulated, and no pattern count i
 
 .. include:: tables/l4/scan_chains.rst
 
-Memory BIST
-~~~~~~~~~~~
+Four-lane memory BIST
+~~~~~~~~~~~~~~~~~~~~~
 
 The grade has the same 13 macros, the same BIST, the same procedure from the TAP or the host and
 the same result bits as 1.0. On run 24's final netlist, ``make l4-gate-mbist`` started a run
@@ -443,8 +443,8 @@ from the TAP and read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of
 BIST's own 11,275 cycles plus the start handshake and the check's polling), about 99 us at
 120 MHz.
 
-Delay-line controller
-~~~~~~~~~~~~~~~~~~~~~
+Four-lane delay-line controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At four lanes a frame is 7,680 ``clk_core`` cycles (64 us at 120 MHz) in place of 1.0's 15,360,
 so the delay-line controller receives six corrections twice as often, one set every 64 us, and
@@ -454,8 +454,8 @@ correction stays within 7,936 cycles (the frame plus a tail of at most 256; the 
 and ``m_axis_tready`` held low longer than a frame makes the grade drop frames as 1.0 does
 (*fringe_tracker interface*).
 
-Hand-off views
-~~~~~~~~~~~~~~
+Four-lane hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make l4-views`` writes the grade's views into ``build/l4/flow/views/`` from its final
 database, one view a session: the abstract LEF, Liberty at slow, typical and fast, the SDC of
@@ -488,12 +488,13 @@ The SDC views are ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc`` and
 ``test_mode`` at 1 and ``scan_en`` at 0 is no mode of the block's sign-off, and neither model
 times it.
 
-Known limits
-~~~~~~~~~~~~
+Four-lane known limits
+~~~~~~~~~~~~~~~~~~~~~~
 
-- In ``shift``, 15 registers of ``u_host_cdc.fabric_addr`` have no clock in the timer, because
-  it reads their synthesized clock gate as closed when the held AHB inputs put its enable at 0,
-  although ``scan_en`` opens it through the test enable. Their shift paths were timed only in a
+- In ``shift``, 15 registers of ``u_host_cdc`` (14 of ``fabric_addr`` and ``fabric_write``)
+  have no clock in the timer, because it reads their synthesized clock gate as closed when the
+  held AHB inputs put its enable at 0, although ``scan_en`` opens it through the test enable.
+  Release 1.0's shift mode shows the same 15 registers (run 25). Their shift paths were timed only in a
   session with the functional inputs free (+0.143 ns of hold at fast, run 24's layout). The
   shift model carries the chains' end flops, which are not among them.
 - TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).

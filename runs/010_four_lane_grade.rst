@@ -601,17 +601,20 @@ core cycles) and ``l4-fill-density``:
      - 39.09%
      - 35% / 25%
    * - Metal2 to Metal5
-     - 37.4 to 41.6%
-     - 34.4% (Metal4) or more
+     - 37.4 to 41.0%
+     - 34.2% (Metal4) or more
      - 35% / 25%
    * - TopMetal1
-     - 31.0%
+     - 31.4%
      -
      - 25%
    * - TopMetal2
      - 0%
      -
      - 25% (TM2.c, chip level)
+
+The rows for Metal2 to Metal5 and TopMetal1 were corrected after run 25 from run 24's density
+report, which run 25's equals; they had read 41.6%, 34.4% and 31.0%.
 
 .. list-table:: Worst paths of run 24's sign-off, ns
    :header-rows: 1
@@ -660,11 +663,12 @@ Not run or not done
 -------------------
 
 - The grade's hand-off views, their ``rebuilt`` entries, its pin table and port budgets, the
-  view check and the four-state simulator's bench runs (``bench-sim``) come with its release
-  1.0-L4; none is run for the grade in CI or here.
+  view check and the four-state simulator's bench runs (``bench-sim``) were not run here. They
+  came with release 1.0-L4 (run 25, ``011_release_1_0_l4.rst``).
 - The kit's deck ran on run 22's GDS, not on run 24's. Both come from the same ``final.def``
   through the same stream and fill steps.
 - The 15 registers of ``u_host_cdc.fabric_addr`` are untimed in sign-off's shift mode (class 7).
+  Run 25 counted them again: 14 of ``fabric_addr`` and ``fabric_write``, and the same 15 in 1.0.
 - The scan chains' order still crosses the phasor pairs in bands; no read path depends on it
   any longer, and it was left.
 - The mutant of the request synchronizer without reset survives at four lanes as at two.

@@ -339,3 +339,15 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      - 54,656 synthesized, 57,545 logic after layout
      - 1,158,490 (sign-off)
      - ``010_four_lane_grade.rst``
+   * - 25
+     - 1862f9b
+     - 2 and 4
+     - release run of 1.0, 1.1 and 1.0-L4 by one ``make signoff`` in a clean clone (169 minutes): each whole sign-off OPEN on TM2.c alone, each release run FAIL on it alone; all three rebuilt bit for bit, the grade's ten views equal to their committed copies
+     - +0.295 (1.0-L4), +0.434 (1.0 and 1.1)
+     - 0
+     - +0.113 (1.0-L4), +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 54,656 synthesized, 57,545 logic after layout (1.0-L4)
+     - 1,158,490 (sign-off, 1.0-L4)
+     - ``011_release_1_0_l4.rst``
