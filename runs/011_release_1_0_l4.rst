@@ -249,6 +249,14 @@ mode's SDC does, and the check reported 8 arcs missing at each corner (``scan_en
 of the switch between shift and capture, and ``test_mode``, static through a test, is a held
 pin of the shift model.
 
+CI
+--
+
+CI runs the grade's four-state bench (``l4-bench-sim``, thirteen runs) and the view check of
+``views/l4/`` (``l4-check-views``) beside the steps it ran before. On a clean clone of commit
+6f88e3a with an empty home folder its 23 steps passed in 9.9 minutes; the README gives each
+step's time.
+
 What stays open
 ---------------
 
