@@ -16,9 +16,11 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# The shift mode of releases 1.0.1 and 1.1.1 holds no functional input by a constant, so that no
+# clock gate's enable is constant (revision/shift.sdc).
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["revision/shift.sdc"]
 
 # MACROS
 
@@ -159,4 +161,4 @@ built = "build/flow/views/fringe_tracker_mbist.sdc"
 
 [[rebuilt]]
 committed = "views/fringe_tracker_shift.sdc"
-built = "build/flow/views/fringe_tracker_shift.sdc"
+built = "build/revision/1.0/views/fringe_tracker_shift.sdc"

@@ -18,9 +18,11 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# The shift mode of releases 1.0.1 and 1.1.1 holds no functional input by a constant, so that no
+# clock gate's enable is constant (revision/shift.sdc).
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["revision/shift.sdc"]
 
 # MACROS
 
@@ -218,3 +220,7 @@ built = "build/eco1/views/fringe_tracker_typ.lib"
 [[rebuilt]]
 committed = "views/eco1/fringe_tracker_fast.lib"
 built = "build/eco1/views/fringe_tracker_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco1/fringe_tracker_shift.sdc"
+built = "build/revision/1.1/views/fringe_tracker_shift.sdc"

@@ -16,11 +16,12 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# The grade's shift mode holds the functional pins before its port budgets pick their reference
-# registers (l4/constraints/shift.sdc).
+# Release 1.0.1-L4: 1.0.1's shift mode, which holds no functional input by a constant, so that no
+# clock gate's enable is constant (revision/shift.sdc). 1.0-L4's own shift mode
+# (l4/constraints/shift.sdc) is no longer read.
 [[mode]]
 name = "shift"
-sdc = ["l4/constraints/shift.sdc"]
+sdc = ["revision/shift.sdc"]
 
 # MACROS
 
@@ -155,15 +156,15 @@ built = "build/l4/flow/views/fringe_tracker_func_fast.lib"
 
 [[rebuilt]]
 committed = "views/l4/fringe_tracker_shift_slow.lib"
-built = "build/l4/flow/views/fringe_tracker_shift_slow.lib"
+built = "build/revision/l4/views/fringe_tracker_shift_slow.lib"
 
 [[rebuilt]]
 committed = "views/l4/fringe_tracker_shift_typ.lib"
-built = "build/l4/flow/views/fringe_tracker_shift_typ.lib"
+built = "build/revision/l4/views/fringe_tracker_shift_typ.lib"
 
 [[rebuilt]]
 committed = "views/l4/fringe_tracker_shift_fast.lib"
-built = "build/l4/flow/views/fringe_tracker_shift_fast.lib"
+built = "build/revision/l4/views/fringe_tracker_shift_fast.lib"
 
 [[rebuilt]]
 committed = "views/l4/fringe_tracker_func.sdc"
@@ -175,4 +176,4 @@ built = "build/l4/flow/views/fringe_tracker_mbist.sdc"
 
 [[rebuilt]]
 committed = "views/l4/fringe_tracker_shift.sdc"
-built = "build/l4/flow/views/fringe_tracker_shift.sdc"
+built = "build/revision/l4/views/fringe_tracker_shift.sdc"
