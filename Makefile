@@ -533,6 +533,8 @@ GATE_SEED    ?= 1
 GATE_TIMEOUT := 300
 GATE_BENCH   := -f tests/gate/models.f tests/gate/ft_gate_tb.sv
 SCAN_CHAINS  ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+# More plusargs of the scan flush, such as +held_low.
+SCAN_PLUSARGS ?=
 
 # $(call gate_run,NAME,SOURCES,PLUSARGS)
 define gate_run
@@ -556,7 +558,7 @@ scan-flush: gate-netlist
 	@test -f $(SCAN_CHAINS) || { echo "GATE SCAN FAIL: no chain report $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(GATE_BUILD)
 	@awk '$$1 ~ /^[0-9]+$$/ { print "+chain_length" $$1 "=" $$3 }' $(SCAN_CHAINS) > $(GATE_BUILD)/scan_chains.f
-	$(call gate_run,scan,$(GATE_NETLIST) -f $(GATE_BUILD)/scan_chains.f,+test=scan +label=$(notdir $(GATE_NETLIST)))
+	$(call gate_run,scan,$(GATE_NETLIST) -f $(GATE_BUILD)/scan_chains.f,+test=scan +label=$(notdir $(GATE_NETLIST)) $(SCAN_PLUSARGS))
 
 xcheck: gate-netlist
 	$(call gate_run,xcheck_rtl,$(RTL_FILES),+test=xcheck +label=rtl)
@@ -597,24 +599,27 @@ bench-sim:
 # failures are the open items in signoff/pending; a release run allows nothing open, so it fails
 # while any item is. SIGNOFF_ARGS passes options to the three whole runs, such as --record. Each
 # configuration's verdicts stand at the end of its log in build/signoff/.
-RELEASE_RUNS := 1.0:$(SIGNOFF_CONFIG):full 1.1:signoff/$(TOP)_eco1.toml:eco1 1.0-L4:signoff/$(TOP)_l4.toml:l4
+RELEASE_RUNS := 1.0.1:$(SIGNOFF_CONFIG):full 1.1.1:signoff/$(TOP)_eco1.toml:eco1 1.0.1-L4:signoff/$(TOP)_l4.toml:l4
 
 .PHONY: signoff signoff-1.0
 signoff: gds views
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.0 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0.1 || status=1; \
+	$(MAKE) --no-print-directory revision-views-1.1 eco-register-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.1 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.1.1 || status=1; \
+	$(MAKE) --no-print-directory revision-views-L4 l4-register-clocks || status=1; \
 	$(MAKE) --no-print-directory l4-signoff || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.0-L4 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0.1-L4 || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS and views of 1.0"; \
 	$(MAKE) --no-print-directory release-verdicts; \
 	exit $$status
 
-signoff-1.0: gds views
+signoff-1.0: gds views revision-views-1.0
 	@status=0; \
-	for step in final-timing check-layout check-top-metal check-tdo check-views scan-order scan-flush xcheck gate-mbist; do \
+	for step in final-timing check-layout check-top-metal check-tdo check-views scan-order scan-flush xcheck gate-mbist \
+		register-clocks; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
@@ -625,7 +630,7 @@ signoff-1.0: gds views
 .PHONY: release-run release-verdicts
 release-run:
 	@entry=$$(printf '%s\n' $(RELEASE_RUNS) | grep "^$(RELEASE):"); \
-	test -n "$$entry" || { echo "release-run: RELEASE is one of 1.0, 1.1, 1.0-L4"; exit 1; }; \
+	test -n "$$entry" || { echo "release-run: RELEASE is one of 1.0.1, 1.1.1, 1.0.1-L4"; exit 1; }; \
 	config=$$(echo $$entry | cut -d: -f2); name=$$(echo $$entry | cut -d: -f3); \
 	$(SIGNOFF) run $$config --release --out build/signoff/release-$$name
 
@@ -659,3 +664,6 @@ ci:
 
 include eco/eco.mk
 include l4/l4.mk
+ifndef L4_INNER
+include revision/revision.mk
+endif

@@ -475,10 +475,11 @@ def group_of(name):
 
 # Port groups and ports that a model of one mode holds still, and so must give no setup or hold
 # arc: the functional model has scan_en, test_mode and scan_in held as outside shift, and the
-# shift model the stream, correction and AHB inputs as the tester holds them, and test_mode,
-# which stays at 1 through a test. The shift model leaves scan_en free, so that its arcs time the
-# switch between shift and capture.
-HELD = {"func": ("test",), "shift": ("west stream", "east corrections", "south AHB", "test_mode")}
+# shift model test_mode, which stays at 1 through a test. The shift model leaves scan_en free, so
+# that its arcs time the switch between shift and capture. Since release 1.0.1-L4 the shift model
+# holds no functional input by a constant, which could reach a clock gate's enable, so the stream,
+# correction and AHB inputs have their arcs there too.
+HELD = {"func": ("test",), "shift": ("test_mode",)}
 
 
 def check_liberty(checks, corner, view, ports, allowed, chains, shift_clocks, model=None):

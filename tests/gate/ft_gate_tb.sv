@@ -62,6 +62,11 @@ module ft_gate_tb;
     logic [7:0]  scan_in;
     wire  [7:0]  scan_out;
 
+    // +held_low holds every functional input at 0 through the scan test, AHB ready included, as
+    // the shift mode of releases 1.0, 1.1 and 1.0-L4 held them by case analysis.
+    bit          held_low;
+    initial held_low = $test$plusargs("held_low");
+
     fringe_tracker dut (
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_n),
@@ -81,7 +86,7 @@ module ft_gate_tb;
         .ahb_hwrite    (ahb_hwrite),
         .ahb_hsize     (ahb_hsize),
         .ahb_hwdata    (ahb_hwdata),
-        .ahb_hready    (ahb_hreadyout),
+        .ahb_hready    (held_low ? 1'b0 : ahb_hreadyout),
         .ahb_hrdata    (ahb_hrdata),
         .ahb_hreadyout (ahb_hreadyout),
         .ahb_hresp     (ahb_hresp),
@@ -332,6 +337,10 @@ module ft_gate_tb;
         // Resets stay released: in test mode they reach the flops straight from the pins.
         test_mode = 1'b1;
         scan_en = 1'b1;
+        if (held_low) begin
+            ahb_hsize = '0;
+            m_axis_tready = 1'b0;
+        end
         rst_core_n = 1'b1;
         rst_fabric_n = 1'b1;
         trst_n = 1'b0;
@@ -370,7 +379,8 @@ module ft_gate_tb;
                 broken = {broken, $sformatf(" %0d (%0d wrong, %0d unknown)", chain, wrong[chain], unknown[chain])};
         if (broken != "")
             fail($sformatf("bits at scan_out differ on chains%s", broken));
-        finish($sformatf("%0d chains, %0d flops, lengths%s, %0d shifts", CHAINS, total, lengths, shifts));
+        finish($sformatf("%0d chains, %0d flops, lengths%s, %0d shifts%s", CHAINS, total, lengths, shifts,
+                         held_low ? ", every functional input held at 0" : ""));
     endtask
 
     // CONTROL OUTPUTS AFTER RESET
