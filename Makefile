@@ -35,13 +35,16 @@ help:
 	@echo "make function         the bench with its coverage and mutants"
 	@echo "make bench-sim        the bench's runs in the four-state simulator"
 	@echo "make ci               every check that CI runs, counted"
-	@echo "make signoff          1.0, 1.1 and 1.0-L4 in turn: GDS, views, own checks, whole and release runs"
-	@echo "make signoff-1.0      GDS, views, own checks and the whole sign-off run of 1.0"
-	@echo "make release-run      RELEASE=1.0, 1.1 or 1.0-L4: its run at the release bars"
+	@echo "make signoff          1.0.1, 1.1.1 and 1.0.1-L4 in turn: GDS, views, own checks, whole and release runs"
+	@echo "make signoff-1.0      GDS, views, own checks and the whole sign-off run of 1.0.1"
+	@echo "make release-run      RELEASE=1.0.1, 1.1.1 or 1.0.1-L4: its run at the release bars"
 	@echo "make release-verdicts the verdict of each whole and release run in build/signoff/"
-	@echo "make final-timing     final timing of each mode at slow and fast, as sign-off times it"
+	@echo "make final-timing     final timing of each mode at slow and fast, with the shift mode of 1.0"
+	@echo "make register-clocks  registers by clock in each mode at slow and fast, on the final layout"
+	@echo "make revision-views   the shift views of the constraint revision (revision/README.rst)"
+	@echo "make revision-refresh-views  copy them into views/, views/eco1/ and views/l4/"
 	@echo "make congestion-picture  PNG and layer figures of the final global route"
-	@echo "make refresh-views    copy the built views into views/"
+	@echo "make refresh-views    copy the built views into views/ (then make revision-refresh-views)"
 	@echo "make check-views      the committed views read as the top reads them"
 	@echo "make view-sums        size and SHA-256 of every built view"
 	@echo "make check-top-metal  no shape on TopMetal2 or above in the final GDS"
@@ -594,8 +597,9 @@ bench-sim:
 
 # SIGN-OFF
 # Everything from a clean checkout to the filled GDS and the views, the project's own checks, the
-# whole sign-off run and the release run, for release 1.0, then for the ECO of 1.1 (eco/eco.mk),
-# then for the four-lane grade's release 1.0-L4 (l4/l4.mk), one sign-off at a time. The whole runs'
+# whole sign-off run and the release run, for release 1.0.1, then for the ECO's 1.1.1 (eco/eco.mk),
+# then for the four-lane grade's release 1.0.1-L4 (l4/l4.mk), one sign-off at a time. Each is its
+# layout as released with the shift mode and views of the constraint revision (revision/revision.mk). The whole runs'
 # failures are the open items in signoff/pending; a release run allows nothing open, so it fails
 # while any item is. SIGNOFF_ARGS passes options to the three whole runs, such as --record. Each
 # configuration's verdicts stand at the end of its log in build/signoff/.
@@ -625,7 +629,7 @@ signoff-1.0: gds views revision-views-1.0
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	exit $$status
 
-# $(RELEASE) is 1.0, 1.1 or 1.0-L4: its configuration's run at the release bars, into
+# $(RELEASE) is 1.0.1, 1.1.1 or 1.0.1-L4: its configuration's run at the release bars, into
 # build/signoff/release-NAME.
 .PHONY: release-run release-verdicts
 release-run:
