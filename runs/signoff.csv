@@ -7,8 +7,8 @@ fringe_tracker,bench_sustained_to_ns,749471
 fringe_tracker,cell_area_um2,936383
 fringe_tracker,core_area_um2,2.46972e+06
 fringe_tracker,die_area_um2,2.4902e+06
-fringe_tracker,excepted_endpoints,2667
-fringe_tracker,exceptions,22
+fringe_tracker,excepted_endpoints,3203
+fringe_tracker,exceptions,23
 fringe_tracker,hold_slack_ns,0.108905
 fringe_tracker,latency_tail_cycles,102
 fringe_tracker,max_delays_ns,93.333
@@ -17,7 +17,7 @@ fringe_tracker,power_mw,73.3933
 fringe_tracker,setup_slack_ns,0.434106
 fringe_tracker,sustained_frame_lane_cycles,30720
 fringe_tracker,synth_cells,42021
-fringe_tracker,timed_endpoints,51006
+fringe_tracker,timed_endpoints,51106
 fringe_tracker,wire_length_um,3.32004e+06
 fringe_tracker_eco1,bench_frame_cycles,15360
 fringe_tracker_eco1,bench_lanes,2
@@ -27,8 +27,8 @@ fringe_tracker_eco1,bench_sustained_to_ns,749471
 fringe_tracker_eco1,cell_area_um2,936383
 fringe_tracker_eco1,core_area_um2,2.46972e+06
 fringe_tracker_eco1,die_area_um2,2.4902e+06
-fringe_tracker_eco1,excepted_endpoints,2667
-fringe_tracker_eco1,exceptions,22
+fringe_tracker_eco1,excepted_endpoints,3203
+fringe_tracker_eco1,exceptions,23
 fringe_tracker_eco1,hold_slack_ns,0.108905
 fringe_tracker_eco1,latency_tail_cycles,102
 fringe_tracker_eco1,max_delays_ns,93.333
@@ -37,7 +37,7 @@ fringe_tracker_eco1,power_mw,73.3954
 fringe_tracker_eco1,setup_slack_ns,0.434106
 fringe_tracker_eco1,sustained_frame_lane_cycles,30720
 fringe_tracker_eco1,synth_cells,42101
-fringe_tracker_eco1,timed_endpoints,51006
+fringe_tracker_eco1,timed_endpoints,51106
 fringe_tracker_eco1,wire_length_um,3.32396e+06
 fringe_tracker_l4,bench_frame_cycles,7680
 fringe_tracker_l4,bench_lanes,4
@@ -47,8 +47,8 @@ fringe_tracker_l4,bench_sustained_to_ns,557479
 fringe_tracker_l4,cell_area_um2,1.15849e+06
 fringe_tracker_l4,core_area_um2,2.79507e+06
 fringe_tracker_l4,die_area_um2,2.81686e+06
-fringe_tracker_l4,excepted_endpoints,3015
-fringe_tracker_l4,exceptions,22
+fringe_tracker_l4,excepted_endpoints,3551
+fringe_tracker_l4,exceptions,23
 fringe_tracker_l4,hold_slack_ns,0.113361
 fringe_tracker_l4,latency_tail_cycles,108
 fringe_tracker_l4,max_delays_ns,93.333
@@ -57,5 +57,5 @@ fringe_tracker_l4,power_mw,96.8167
 fringe_tracker_l4,setup_slack_ns,0.295243
 fringe_tracker_l4,sustained_frame_lane_cycles,30720
 fringe_tracker_l4,synth_cells,54643
-fringe_tracker_l4,timed_endpoints,58089
+fringe_tracker_l4,timed_endpoints,58192
 fringe_tracker_l4,wire_length_um,4.13461e+06
