@@ -41,6 +41,7 @@ help:
 	@echo "make release-verdicts the verdict of each whole and release run in build/signoff/"
 	@echo "make final-timing     final timing of each mode at slow and fast, with the shift mode of 1.0"
 	@echo "make register-clocks  registers by clock in each mode at slow and fast, on the final layout"
+	@echo "make gate-reading     how the sign-off timer and the layout tool's timer read the clock gate"
 	@echo "make revision-views   the shift views of the constraint revision (revision/README.rst)"
 	@echo "make revision-refresh-views  copy them into views/, views/eco1/ and views/l4/"
 	@echo "make congestion-picture  PNG and layer figures of the final global route"
@@ -367,6 +368,20 @@ check-views:
 		--settings flow/settings.tcl --config $(SIGNOFF_CONFIG)
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+# How the sign-off timer and the layout tool's timer read the clock gate sg13g2_slgcp_1, each on a
+# netlist of one gate and one flop with the slow corner's cells (scripts/gate_reading.tcl).
+GATE_READING := build/gate_reading
+
+.PHONY: gate-reading
+gate-reading:
+	@mkdir -p $(GATE_READING)
+	@CHECK_LIB=$(CELL_LIB) CHECK_OUT=$(GATE_READING)/signoff_timer CHECK_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+		$(OPENROAD) -no_splash -exit scripts/gate_reading.tcl > $(GATE_READING)/signoff_timer.log 2>&1
+	@echo "sign-off timer:"; grep -A6 '^gate reading' $(GATE_READING)/signoff_timer.log
+	@CHECK_LIB=$(CELL_LIB) CHECK_OUT=$(GATE_READING)/layout_timer $(call pnr_run,scripts/gate_reading.tcl) \
+		> $(GATE_READING)/layout_timer.log 2>&1
+	@echo "layout tool's timer:"; grep -A6 '^gate reading' $(GATE_READING)/layout_timer.log
 
 .PHONY: early
 early: $(FLOW_BUILD)/6_place.odb
