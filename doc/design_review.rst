@@ -607,3 +607,39 @@ a clean clone and signed it off again (``runs/011_release_1_0_l4.rst``).
        +0.143 ns hold at fast (run 22's layout). Closed by commit 915cedf for the budgets
        (``sdc`` passed in runs 24 and 25); the registers without a clock in shift stay a listed
        weakness.
+
+Constraint revision 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R1 is a finding on the released constraints of 1.0, 1.1 and 1.0-L4, read from the endpoint
+tables of run 25's sign-off. Releases 1.0.1, 1.1.1 and 1.0.1-L4 correct it with the layouts as
+released. Run 26 is in ``runs/012_release_1_0_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - In ``shift``, 15 registers of ``u_host_cdc`` (``fabric_addr[15:2]``, ``fabric_write``)
+       have no clock in sign-off's timing, in all three configurations. The mode held the
+       functional inputs at 0 by case analysis. That put the enable of the synthesized clock
+       gates ``clockgate$_1`` to ``clockgate$_3`` at 0, and the sign-off timer reads such a gate
+       as closed although ``scan_en`` opens it through ``SCE``. Their scan paths were timed in no
+       sign-off, sign-off's ``constrained`` check did not flag them, and the shift SDC views
+       handed the hole to the chip.
+     - serious
+     - One shift mode for the three releases (``revision/shift.sdc``): case analysis on
+       ``scan_en`` and ``test_mode`` alone, and the functional inputs held by a bound of half a
+       shift period with no hold relation. The grade's shift model is written from constraints
+       without the constant. The netlist was right: the scan flush passes with every functional
+       input at 0, so the layouts stay.
+     - ``make register-clocks`` on each final layout, in every mode at slow and fast. It failed
+       on the old shift mode with the 15 registers and three gates named, and passes on the new
+       one. ``make scan-flush-held`` and ``make l4-scan-flush-held`` pass. In sign-off's
+       ``slack`` (run 26), 38 hold paths into and out of the 15 are timed, the worst
+       +0.174 ns at fast for 1.0.1. CI runs the check on the placed databases.

@@ -105,8 +105,9 @@ nothing added outside.
      - all
 
 In ``shift`` the tester holds the stream, correction and AHB inputs still, and their outputs
-keep only a bound of half a shift period. Outside ``shift`` the chip holds ``scan_in`` low and
-``scan_en`` and ``test_mode`` at 0, and nothing reads ``scan_out``.
+keep only a bound of half a shift period. Since releases 1.0.1, 1.1.1 and 1.0.1-L4 the inputs are
+held by a bound, not by a constant (see `Shift constraints`_). Outside ``shift`` the chip holds
+``scan_in`` low and ``scan_en`` and ``test_mode`` at 0, and nothing reads ``scan_out``.
 
 The table below gives the block's worst slack at each group of ports when the chip takes its
 whole budget, from the whole sign-off of run 11 in each mode at its three corners. The setup
@@ -205,6 +206,56 @@ repair placed a pair of inverters.
 
 Capture has not been simulated, since the gate-level check only shifts.
 
+Shift constraints
+-----------------
+
+Releases 1.0.1, 1.1.1 and 1.0.1-L4 share one shift mode (``revision/shift.sdc``). Their shift SDC
+views (``views/fringe_tracker_shift.sdc``, ``views/eco1/`` and ``views/l4/``) carry it. It holds:
+
+- ``scan_en`` and ``test_mode`` at 1 by case analysis, and no other constant;
+- the three clocks at 50 ns, the scan and test pins with their budget of 25 ns, the TAP pins as
+  in every mode, and the resets with their bound of one period;
+- the stream, correction and AHB inputs with no input delay, a bound of half a shift period on
+  every path from them (``set_max_delay -ignore_clock_latency -from``), and no hold relation
+  (``set_false_path -hold -from``): the tester holds them still. With ``scan_en`` at 1, every scan
+  flop takes its scan input, and every clock gate is open through its test enable, so no flop
+  captures them;
+- their outputs with a bound of half a shift period.
+
+The chip's own shift constraints must hold ``scan_en`` and ``test_mode`` at 1 at the block's
+pins and time the chains from the block's views. They must not put a constant, by case analysis
+or ``set_logic_*``, on a functional input of the block, or on anything else that reaches the
+enable of one of the block's clock gates (``sg13g2_slgcp_1``). With ``GATE`` at 0 the sign-off
+timer reads the gate's output as constant 0 whatever its test enable ``SCE``, although the kit's
+Liberty gives the gate open when ``SCE`` is 1. The registers behind the gate then lose their
+clock without a message: ``check_setup`` does not report a register whose clock is constant.
+This happened in the shift mode of releases 1.0, 1.1 and 1.0-L4. It held the functional inputs
+at 0, and 15 registers of ``u_host_cdc`` (``fabric_addr[15:2]`` and ``fabric_write``, behind the
+synthesized gates ``clockgate$_1`` to ``clockgate$_3``) had no clock in shift. Their SDC views
+should not be used for shift. Hold the inputs with a bound or a false path from the ports, as
+here. If the chip drives them from its own chains while it shifts, give them input delays and
+time them. ``make register-clocks`` counts the registers by clock in each mode, in the timer
+that sign-off uses, and fails on such a register; on the final layouts of 1.0.1, 1.1.1 and
+1.0.1-L4 every register but the TAP's, the spares and the macros has ``clk_core`` or
+``clk_fabric`` in shift (run 26).
+
+Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is no mode of the block's sign-off. The
+chip times it as follows:
+
+- At the block's pins, from the Liberty views. The model of 1.0 and 1.1 leaves ``scan_en`` and
+  ``test_mode`` free, and the grade's shift model leaves ``scan_en`` free with every functional
+  input unheld. Their arcs are thus the worse of shift and capture. The chip sets ``scan_en`` to 0
+  in its own capture constraints, and the arcs still bound capture. The grade's functional model
+  has no test-mode arc and does not serve for capture.
+- Inside the block, a capture clock times the functional paths, with the scan muxes on their
+  functional input. Sign-off times these in ``func`` at 8.333 ns and 10 ns, so at the 50 ns test
+  clocks their setup has more margin, and their hold is as in ``func`` at fast. The only paths
+  that ``test_mode`` adds are the reset pins straight to the flops, which ``shift`` times.
+- No mode times hold between ``clk_core`` and ``clk_fabric``: every mode cuts it
+  (``set_false_path -hold``), since the two are asynchronous in function. A capture cycle
+  should therefore pulse one of the two clocks, not both, unless the chip times those
+  crossings' hold in its own capture mode.
+
 Memory BIST
 -----------
 
@@ -302,6 +353,11 @@ of the flow's sources. Sign-off's ``rebuilt`` check holds them equal to what a c
 and ``make check-views`` reads them as the chip would. The netlist, the GDS and the parasitics
 are not committed. Their sizes and SHA-256 sums are in the release record.
 
+Releases 1.0.1 and 1.1.1 revise the shift SDC view alone (`Shift constraints`_). Its first
+line names ``make revision-views`` and the commit of ``revision/``, and ``make
+revision-refresh-views`` copies it into ``views/`` and ``views/eco1/``. Every other view keeps
+its released file.
+
 The timing model leaves ``scan_en`` and ``test_mode`` free, so that the chip can time its shift
 mode from it. Its setup arcs at ``rst_core_n`` and ``rst_fabric_n`` therefore hold the test-mode
 path that bypasses the reset synchronizers, which is longer than any functional one. In
@@ -333,7 +389,7 @@ What the chip takes anew for 1.1:
 What the chip need not change: the floorplan and the block's place, the pin connections, the
 supply straps over the block, the GDS outline and keep-out, the SDC of each mode and the scan
 order file (each equal to 1.0's past its header line), the TAP instructions and the BIST
-procedure.
+procedure. Release 1.1.1 takes the shift SDC of 1.0.1, committed in ``views/eco1/``.
 
 Four-lane grade
 ---------------
@@ -408,8 +464,9 @@ Four-lane port budgets and slack
 The budgets of 1.0 hold unchanged. The table gives the grade's worst slack at each port group
 when the chip takes its whole budget, from run 24's whole sign-off, made by ``make
 l4-notes-tables`` as ``make port-slack`` makes 1.0's. The grade's ``shift`` mode holds the
-functional inputs before the port budgets are set (``l4/constraints/shift.sdc``); the chip's
-shift constraints should do the same, for the reason given under `Four-lane known limits`_.
+functional inputs before the port budgets are set (``l4/constraints/shift.sdc``). Release
+1.0.1-L4 reads 1.0.1's shift mode instead, which holds them by a bound and sets every constant
+before the budgets (`Shift constraints`_).
 
 .. include:: tables/l4/port_slack.rst
 
@@ -479,22 +536,23 @@ mode and read by ``make l4-check-views`` in that mode:
      - ``scan_en``, ``test_mode`` and ``scan_in`` at 0, as the chip holds them; no scan or
        test-mode arcs, and the reset pins' arcs pass the synchronizers
    * - ``fringe_tracker_shift_slow.lib``, ``_typ``, ``_fast``
-     - ``shift`` (50 ns shift clocks)
-     - ``scan_en`` and ``test_mode`` at 1, the stream, correction and AHB inputs held still; the
-       scan, test and TAP pins keep their arcs
+     - ``shift`` (50 ns shift clocks), and capture at the pins (`Shift constraints`_)
+     - ``test_mode`` at 1. ``scan_en`` is free, and so are the stream, correction and AHB inputs
+       since 1.0.1-L4, timed with their functional budgets against the 50 ns clocks; every
+       other pin keeps its arcs. In 1.0-L4 those inputs were held at 0 and had no arc
 
 The SDC views are ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc`` and
-``fringe_tracker_shift.sdc``, the last from the grade's own shift mode. Capture with
-``test_mode`` at 1 and ``scan_en`` at 0 is no mode of the block's sign-off, and neither model
-times it.
+``fringe_tracker_shift.sdc``. Since 1.0.1-L4 the last comes from 1.0.1's shift mode, and it and
+the shift models are written by ``make revision-views`` with a header of their own. Capture
+with ``test_mode`` at 1 and ``scan_en`` at 0 is no mode of the block's sign-off, and neither
+model times it as a mode. `Shift constraints`_ says how the chip times it.
 
 Four-lane known limits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- In ``shift``, 15 registers of ``u_host_cdc`` (14 of ``fabric_addr`` and ``fabric_write``)
-  have no clock in the timer, because it reads their synthesized clock gate as closed when the
-  held AHB inputs put its enable at 0, although ``scan_en`` opens it through the test enable.
-  Release 1.0's shift mode shows the same 15 registers (run 25). Their shift paths were timed only in a
-  session with the functional inputs free (+0.143 ns of hold at fast, run 24's layout). The
-  shift model carries the chains' end flops, which are not among them.
+- In the ``shift`` mode of 1.0-L4 (and of 1.0 and 1.1), 15 registers of ``u_host_cdc`` (14 of
+  ``fabric_addr`` and ``fabric_write``) have no clock in the sign-off timer. It reads their
+  synthesized clock gates as closed when the held AHB inputs put the enable at 0, although
+  ``scan_en`` opens them through the test enable. Release 1.0.1-L4 corrects the constraints
+  (`Shift constraints`_), and its sign-off times their scan paths (run 26).
 - TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
