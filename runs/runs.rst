@@ -351,3 +351,15 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      - 54,656 synthesized, 57,545 logic after layout (1.0-L4)
      - 1,158,490 (sign-off, 1.0-L4)
      - ``011_release_1_0_l4.rst``
+   * - 26
+     - 6e30a85
+     - 2 and 4
+     - release run of 1.0.1, 1.1.1 and 1.0.1-L4 (the shift mode revised, layouts as released) by one ``make signoff`` in a clean clone (161 minutes): each whole sign-off OPEN on TM2.c alone, each release run FAIL on it alone; the 15 registers of ``u_host_cdc`` clocked in shift (worst hold through them +0.174 ns, grade +0.143 ns); every other view and layout file with its released sum
+     - +0.295 (1.0.1-L4), +0.434 (1.0.1 and 1.1.1)
+     - 0
+     - +0.113 (1.0.1-L4), +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - 54,656 synthesized, 57,545 logic after layout (1.0.1-L4)
+     - 1,158,490 (sign-off, 1.0.1-L4)
+     - ``012_release_1_0_1.rst``
