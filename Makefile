@@ -51,6 +51,7 @@ help:
 	@echo "make check-top-metal  no shape on TopMetal2 or above in the final GDS"
 	@echo "make fill-density     global and window density by layer in the final GDS"
 	@echo "make notes-tables     the integration notes' tables from the last run"
+	@echo "make l4a-TARGET       a target in the area-recovered grade's tree (l4a/README.rst)"
 	@echo "Variables: LANES (2 or 4), THREADS, RTL_FILES"
 
 # FLOW
@@ -684,5 +685,6 @@ ci:
 include eco/eco.mk
 include l4/l4.mk
 ifndef L4_INNER
+include l4a/l4a.mk
 include revision/revision.mk
 endif
