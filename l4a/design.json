@@ -70,6 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload_l4",
+      "+test=workload +case=full_range",
       "+test=workload +case=workload_baseline",
       "+test=workload +case=workload_channel",
       "+test=fringe +case=fringe_edge",
