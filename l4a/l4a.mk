@@ -19,8 +19,14 @@ L4A_SHIFT    := revision/shift.sdc
 
 # SOURCES
 # The grade's copy of the RTL (LANES = 4), then each patch in order. A patch that does not apply
-# exactly stops the build.
-$(L4A_SRC)/applied: $(RTL_FILES) $(L4A_PATCHES) l4a/l4a.mk
+# exactly stops the build. The list of patches and their sums is a stamp of its own, so that a
+# patch taken out also rebuilds the copy.
+$(L4A_BUILD)/patches.sum: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { echo $(L4A_PATCHES); sha256sum $(L4A_PATCHES) /dev/null; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+
+$(L4A_SRC)/applied: $(RTL_FILES) $(L4A_BUILD)/patches.sum l4a/l4a.mk
 	@rm -rf $(L4A_SRC) && mkdir -p $(L4A_SRC)
 	@cp -r rtl $(L4A_SRC)/
 	@sed -i 's/^\(    parameter int LANES = \)2$$/\14/' $(L4A_SRC)/rtl/$(TOP).sv
@@ -61,7 +67,7 @@ $(L4A_ROOT)/ready: $(L4A_SRC)/applied $(wildcard flow/*) $(L4A_OVERLAY) $(L4A_SE
 # The layout check holds the die to the derivative's outline and the logic cells to its locked
 # ceiling, against its first synthesis at the frozen RTL.
 L4A_DIE := $(shell sed -n 's/^set die_\(width\|height\) \([0-9.]*\).*/\2/p' $(L4A_SETTINGS))
-L4A_SYNTH_CELLS := 0
+L4A_SYNTH_CELLS := 43253
 L4A_LAYOUT_ARGS := --die $(L4A_DIE) --cells $(L4A_SYNTH_CELLS) --limits signoff/$(TOP)_l4a.limits.toml
 
 L4A_MAKE = $(MAKE) --no-print-directory -C $(L4A_ROOT) L4_INNER=1 LANES=4 THREADS=$(THREADS) \
@@ -96,6 +102,12 @@ l4a-group-slack: l4a-place
 		FLOW_GROUP_FILE=l4a/groups.txt FLOW_GROUP_REPORT=$(L4A_FLOW)/reports/group_slack.rpt \
 		$(call pnr_run,scripts/group_slack.tcl) > $(L4A_FLOW)/logs/group_slack.log 2>&1 || \
 		{ tail -n 20 $(L4A_FLOW)/logs/group_slack.log; exit 1; }
+
+# The layout picture at the README's size and the congestion picture, for runs/.
+.PHONY: l4a-run-pictures
+l4a-run-pictures: l4a-layout-picture l4a-congestion-picture
+	convert $(L4A_FLOW)/final.png -resize 640x -colors 256 runs/l4a_layout.png
+	cp $(L4A_FLOW)/reports/congestion.png runs/l4a_congestion.png
 
 # Sign-off's early checks on the placed DEF, from the project's root.
 .PHONY: l4a-early
