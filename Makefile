@@ -614,10 +614,11 @@ bench-sim:
 # SIGN-OFF
 # Everything from a clean checkout to the filled GDS and the views, the project's own checks, the
 # whole sign-off run and the release run, for release 1.0.1, then for the ECO's 1.1.1 (eco/eco.mk),
-# then for the four-lane grade's release 1.0.1-L4 (l4/l4.mk), one sign-off at a time. Each is its
+# then for the four-lane grade's release 1.0.1-L4 (l4/l4.mk), one sign-off at a time, and last the
+# whole sign-off of the area-recovered grade (l4a/l4a.mk), which has no release run. Each is its
 # layout as released with the shift mode and views of the constraint revision (revision/revision.mk). The whole runs'
 # failures are the open items in signoff/pending; a release run allows nothing open, so it fails
-# while any item is. SIGNOFF_ARGS passes options to the three whole runs, such as --record. Each
+# while any item is. SIGNOFF_ARGS passes options to the four whole runs, such as --record. Each
 # configuration's verdicts stand at the end of its log in build/signoff/.
 RELEASE_RUNS := 1.0.1:$(SIGNOFF_CONFIG):full 1.1.1:signoff/$(TOP)_eco1.toml:eco1 1.0.1-L4:signoff/$(TOP)_l4.toml:l4
 
@@ -632,6 +633,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory revision-views-L4 l4-register-clocks || status=1; \
 	$(MAKE) --no-print-directory l4-signoff || status=1; \
 	$(MAKE) --no-print-directory release-run RELEASE=1.0.1-L4 || status=1; \
+	$(MAKE) --no-print-directory l4a-signoff || status=1; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS and views of 1.0"; \
 	$(MAKE) --no-print-directory release-verdicts; \
 	exit $$status
@@ -663,7 +665,10 @@ release-verdicts:
 				build/signoff/$$run/report.json 2>/dev/null || echo "no report"); \
 			printf '%-7s %-14s SIGNOFF %s\n' $$release $$run "$$verdict"; \
 		done; \
-	done
+	done; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+		build/signoff/l4a/report.json 2>/dev/null || echo "no report"); \
+	printf '%-7s %-14s SIGNOFF %s\n' l4a l4a "$$verdict"
 
 # CI
 # Every step runs even after one fails, and the last line counts them.
