@@ -58,6 +58,19 @@ STRUCTURES = [
     (r"u_loop\.(correction|waiting_data|port_data|waiting_valid|port_\w+)",
      "loop: correction staging and output queue", "storage"),
     (r"u_accum\..*", "accumulator", "adder"),
+
+    # AREA-RECOVERED GRADE
+    (r"lane\.product_k[123]", "complex product: three 16x13 multipliers (area-recovered)",
+     "multiplier"),
+    (r"lane\.(x_sum|w_difference|w_sum)", "complex product: pre-adders (area-recovered)", "adder"),
+    (r"lane\.(high_high|high_low|low_low)_sum",
+     "power: three 9x9 partial-square pairs (area-recovered)", "multiplier"),
+    (r"lane\.(tbl_read_data|tbl_pending)", "table response", "mux"),
+    (r"u_estimator\.(product|operand_wide|operand_byte)",
+     "unwrap: one 22x9 byte-serial multiplier (area-recovered)", "multiplier"),
+    (r"u_estimator\.(accumulator|unwrap_step|unwrap_busy)",
+     "unwrap: 30-bit accumulator and step (area-recovered)", "adder"),
+    (r"u_estimator\.phase_delay", "unwrap: pipeline registers", "storage"),
     (r"u_mbist\..*", "BIST engine", "other"),
     (r"u_host_cdc\..*", "host crossing", "other"),
     (r"u_host\..*", "host registers", "other"),
@@ -172,7 +185,7 @@ def main():
         row[3] += logic_area[group]
         row[4] = kind
     total = sum(r[2] + r[3] for r in rows.values())
-    ordered = sorted(rows.items(), key=lambda item: -(item[1][2] + item[1][3]))
+    ordered = sorted(rows.items(), key=lambda item: (-(item[1][2] + item[1][3]), item[0]))
 
     kinds = collections.defaultdict(lambda: [0.0, 0.0])
     for structure, (n, nr, fa, la, kind) in ordered:
@@ -185,7 +198,7 @@ def main():
     print(f"{'total':62s} {sum(r[0] for r in rows.values()):6d} {sum(r[1] for r in rows.values()):6d} "
           f"{sum(r[2] for r in rows.values()):9.0f} {sum(r[3] for r in rows.values()):10.0f}")
     print()
-    for kind, (fa, la) in sorted(kinds.items(), key=lambda item: -sum(item[1])):
+    for kind, (fa, la) in sorted(kinds.items(), key=lambda item: (-sum(item[1]), item[0])):
         print(f"{kind:14s} registers {fa:9.0f} logic {la:9.0f} total {fa + la:9.0f} {100 * (fa + la) / total:5.1f}%")
 
     if args.groups:
@@ -211,7 +224,7 @@ def main():
                       f"     - {sum(r[3] for r in rows.values()):.0f}\n     - {total:.0f}\n     - 100%\n\n")
             out.write(f".. list-table:: Standard-cell area by kind, {label_text}\n   :header-rows: 1\n\n")
             out.write("   * - kind\n     - register um2\n     - logic um2\n     - total um2\n     - share\n")
-            for kind, (fa, la) in sorted(kinds.items(), key=lambda item: -sum(item[1])):
+            for kind, (fa, la) in sorted(kinds.items(), key=lambda item: (-sum(item[1]), item[0])):
                 out.write(f"   * - {kind}\n     - {fa:.0f}\n     - {la:.0f}\n     - {fa + la:.0f}\n"
                           f"     - {100 * (fa + la) / total:.1f}%\n")
 
