@@ -971,6 +971,230 @@ resized (``make l4-unit-compare``).
 
 .. include:: tables/l4_units_kept.rst
 
+The same netlist by register group and arithmetic structure
+(``scripts/structure_area.py``, ``make l4-structure-table``) is where the
+area-recovered grade started from.
+
+.. include:: tables/l4_structures.rst
+
+Area-recovered grade
+--------------------
+
+The area-recovered grade ``fringe_tracker_l4a`` is the four-lane grade with its
+arithmetic rebuilt for area. Every port, register, macro, mode and budget is
+the grade's, and ``ID`` and ``CAPS`` read as in 1.0-L4. Its RTL is the
+released RTL at ``LANES`` = 4 with the patches of ``l4a/rtl/`` applied. Its
+synthesized standard-cell area is 754,440 um2 against the grade's 864,168 um2
+(12.7% less, run 27), below the target of 777,750 um2.
+
+Complex product
+~~~~~~~~~~~~~~~
+
+Each lane forms its product with three multipliers. The pre-adders sit ahead
+of the operand registers, so that the multipliers start from registers:
+
+* k1 = w_i (x_i + x_q)
+* k2 = x_i (w_q - w_i)
+* k3 = x_q (w_i + w_q)
+* y_i = k1 - k3 and y_q = k1 + k2, 29 bits as before
+
+.. list-table:: Widths of the new intermediates
+   :header-rows: 1
+
+   * - register
+     - width
+     - bound
+   * - ``x_sum``
+     - 17, signed
+     - x_i + x_q of two 16-bit words
+   * - ``w_difference``, ``w_sum``
+     - 13, signed
+     - two 12-bit phasor parts
+   * - ``product_k1``
+     - 29, signed
+     - reaches 2^27 at w_i = -2,048 and x_i = x_q = -32,768
+   * - ``product_k2``
+     - 28, signed
+     - at most 32,768 x 4,095 in magnitude, below 2^27
+   * - ``product_k3``
+     - 29, signed
+     - reaches 2^27 at x_q = -32,768 and w_i = w_q = -2,048
+   * - ``high_high_sum``
+     - 18, unsigned
+     - h_i^2 + h_q^2 of the signed top 9 bits, at most 2^17
+   * - ``high_low_sum``
+     - 19, signed
+     - h_i l_i + h_q l_q, -261,632 to 260,610
+   * - ``low_low_sum``
+     - 19, unsigned
+     - l_i^2 + l_q^2 of the unsigned low 9 bits, at most 2 x 511^2
+
+The power adds the I and Q terms of each partial square ahead of their
+registers: P = (high_high_sum << 18) + (high_low_sum << 10) + low_low_sum,
+which equals the sum of the six partial squares of section Sweep and lanes.
+
+The phasor write data are registered once at the top and drive the macros of
+all four lanes, and each lane's table read data leave it unregistered, ORed at
+the top in front of the one response register. The response keeps its timing
+at the AHB side.
+
+Unwrap sequence
+~~~~~~~~~~~~~~~
+
+The group delay and the unwrap share one 22 x 9 signed multiplier. It takes
+the narrow factor a byte at a time, low byte first, and a 30-bit accumulator
+adds each product to the previous sum shifted right by 8, so that the floors
+of section Estimator come out exactly. A winner starts the sequence only when
+the previous one has ended, and the configuration words are stable during it
+because the host can write them only while ``IDLE`` is set.
+
+.. list-table:: Unwrap steps, one a cycle
+   :header-rows: 1
+
+   * - step
+     - product
+     - accumulator after the step
+   * - 1, 2
+     - phase x ``WAVELENGTH``, low and high byte
+     - phase x ``WAVELENGTH`` [7:0]
+   * - 3
+     - g = ``TRIAL_STEP`` x (j* - 16)
+     - (phase x ``WAVELENGTH``) >>> 8, whose bits [23:8] are pd
+   * - 4, 5
+     -
+     - q = g - pd, loaded as the wide factor
+   * - 6 to 8
+     - q x ``WAVELENGTH_RECIP``, three bytes
+     - with 2^23 added at step 7
+   * - 9, 10
+     -
+     - n = (q x ``WAVELENGTH_RECIP`` + 2^23) >>> 24, loaded as the wide factor
+   * - 11, 12
+     - n x ``WAVELENGTH``, low and high byte
+     - n x ``WAVELENGTH`` [7:0] + pd
+   * - 13
+     -
+     - the 38-bit fine OPD, the accumulator above the low byte kept at step 12
+   * - 14
+     -
+     - f = sat24, written to the estimate
+
+The group delay spans at most 16 trial steps, so q and n fit 22 bits and every
+partial sum fits 30. The phase delay is 16 bits and the fine OPD 38. The
+sequence takes 15 cycles from its start against the grade's 6, within the 512
+cycles that each baseline leaves.
+
+The loop's six projection accumulators share one adder, since at most one of
+them updates in a cycle.
+
+Frames and latency
+~~~~~~~~~~~~~~~~~~
+
+The frame stays 7,680 cycles. The workload run (``+test=workload
++case=workload_l4``) measures a latency of 7,797 cycles in run 27, so T is
+117, against 108 for the grade and the bound of 256. The nine cycles are the
+unwrap sequence of the last baseline.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the grade from the derivative's synthesized
+area, on the same grid (``scripts/outline.py``, which gives the grade's outline
+back from 864,168 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um2
+   * - synthesized standard cells (run 27)
+     - 754,440
+   * - the same at 52%
+     - 1,450,847
+   * - 13 macros with 10 um halos
+     - 1,114,156
+   * - keep-out, 120 x 120 um
+     - 14,400
+   * - core needed
+     - 2,579,402
+
+The smallest grid size within 0.5% of 1.4 whose core is not below the need is
+221 steps by 361 rows:
+
+* die 1,909.44 x 1,364.58 um (2.606 mm2), aspect 1.399
+* core 1,904.64 x 1,357.02 um = 2,584,635 um2
+* 51.8% utilization of the core left by macros, halos and keep-out
+
+``make l4a-check-layout`` fails if the die differs. The die is not yet a
+locked goal of the derivative.
+
+Floorplan
+~~~~~~~~~
+
+The macro arrangement is the grade's. The phasor channels stay 110 um wide,
+the corridor between the pairs 100 um and the accumulator channels 81.56 um,
+and the outline shrinks round them: the middle band is 696.60 um tall (332.90
+to 1,029.50 um) against 749.5 um. The west pair's macros stand at x = 516.48
+um, the east pair's at 1,033.44 um, the lower macros at y = 430.92 um and the
+upper ones at 733.32 um. The eastern lane regions keep a margin of 50 um to
+the east pins, since at 60 um they reach 2.5 um short of the loop macro's
+halo. The regions are sized as in the grade, from the derivative's
+synthesized cells with scan flops and tie cells counted.
+
+.. list-table:: Lane regions and channel fences at the floorplan of run 27
+   :header-rows: 1
+
+   * - region
+     - box (um)
+     - area (um2)
+     - cells with scan (um2)
+     - share
+   * - lane 0
+     - 32.64, 332.90 to 506.40, 681.20
+     - 165,011
+     - 117,961
+     - 71.5%
+   * - lane 1
+     - 32.64, 681.20 to 506.40, 1,029.50
+     - 165,011
+     - 117,847
+     - 71.4%
+   * - lane 2
+     - 1,460.08, 261.62 to 1,856.64, 681.20
+     - 166,389
+     - 118,796
+     - 71.4%
+   * - lane 3
+     - 1,460.08, 681.20 to 1,856.64, 1,100.78
+     - 166,389
+     - 117,807
+     - 70.8%
+   * - channel of lanes 0 and 1
+     - 516.48, 632.26 to 933.12, 723.32
+     - 37,939
+     - 7,415
+     - 19.5%
+   * - channel of lanes 2 and 3
+     - 1,033.44, 632.26 to 1,450.08, 723.32
+     - 37,939
+     - 10,074
+     - 26.6%
+   * - accumulator channels
+     - four, 596.48 x 61.56 each
+     - 146,877
+     - 86,427
+     - 58.8%
+
+Size
+~~~~
+
+The derivative's netlist by unit and by structure, as for the grade
+(``make l4a-structure-table``):
+
+.. include:: tables/l4a_units.rst
+
+.. include:: tables/l4a_structures.rst
+
 Verification
 ------------
 
