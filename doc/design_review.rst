@@ -643,3 +643,79 @@ released. Run 26 is in ``runs/012_release_1_0_1.rst``.
        one. ``make scan-flush-held`` and ``make l4-scan-flush-held`` pass. In sign-off's
        ``slack`` (run 26), 38 hold paths into and out of the 15 are timed, the worst
        +0.174 ns at fast for 1.0.1. CI runs the check on the placed databases.
+
+Area-recovered grade
+~~~~~~~~~~~~~~~~~~~~
+
+A1 to A5 were found in the plan of the area-recovered grade ``fringe_tracker_l4a``, read against
+the requirements, the grade's locked limits and the released RTL of the lanes, estimator and
+loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - Sharing the lanes' power squarers across lanes. All four lanes finish their trials in the
+       same 8 cycles and the next baseline overwrites the sums 8 cycles later, so one squarer
+       would need 864 holding flops (about 42,000 um2) to reach the sums in time.
+     - serious
+     - Every candidate is costed with its holding registers and operand muxes against its
+       deadline (8 cycles for lane sums, 512 per baseline for the estimator and the projection,
+       the tail's spare cycles only for the last baseline and the Kalman update). Cross-lane
+       sharing of the squarers and trial-major sums were rejected on that count. The power
+       keeps one squarer a lane and merges its I and Q terms instead.
+     - The recovery list and the area per step in run 27; the locked bench (``bench`` 17 of
+       17) and the workload's tail of 117 cycles. Closed for this pass.
+   * - A2
+     - An edit of ``rtl/`` or ``tools/`` would re-synthesize the three releases and move their
+       views' header commits, so that ``rebuilt`` fails for each.
+     - serious
+     - The derivative's RTL is five patches in ``l4a/rtl/`` applied to a copy in
+       ``build/l4a/src/``, and its settings are added to a copy of the grade's flow. Nothing of
+       ``rtl/``, ``flow/``, ``constraints/`` or ``tools/`` changed.
+     - The view header commits stay 5893317, 0e540e2 and d888d91 (``make -pn``). One ``make
+       signoff`` in a clean clone with all three releases at their released sums is run 28.
+   * - A3
+     - A step accepted at placed setup above zero can fail at sign-off, since the grade lost
+       0.22 to 0.47 ns from placement to final, and the candidates sit on tight paths.
+     - moderate
+     - A step is kept at +0.5 ns placed or better, pre-adders sit ahead of the operand
+       registers, shared operands are registered after their mux, and no area recipe was
+       applied. A CORDIC patch and the area and high-effort synthesis recipes were rejected on
+       estimated or placed setup.
+     - Placed setup per cumulative step at the grade's outline (run 27): +0.612, +0.539,
+       +0.314, +0.519, +0.680, +0.516 ns, and +0.613 ns at the derivative's outline; final
+       +0.291 ns at slow after the ECO. Step 2 missed the bar on the loop's projection, which
+       it does not touch, and is kept; this is listed in the run record as a deviation.
+   * - A4
+     - Copying the grade's die goal would fail a die about 156,000 um2 smaller, and narrower
+       channels bring back the overflow of runs 18 and 21.
+     - moderate
+     - No die goal in the derivative's limits until its die is locked. The outline comes from
+       the grid rule (``scripts/outline.py``), and the channel and corridor widths are the
+       grade's.
+     - ``signoff validate`` (no goal); ``make l4a-check-layout`` holds 1,909.44 x 1,364.58 um;
+       run 27's global route ends with no overflow. The die goal stays open for the lock.
+   * - A5
+     - Every bench case drives phasors of amplitude 2047, so an undersized intermediate of the
+       three-multiplier form (k3 reaching 2^27) would pass the locked bench.
+     - serious
+     - The widths and their bounds are in the specification (section Area-recovered grade). A
+       full-range case (``tests/cases/make_full_range.py``, ``+case=full_range``) drives
+       phasor parts of -2,048 against inputs at full scale.
+     - The full-range case passes on the grade's and the derivative's RTL and fails on a 27-bit
+       ``product_ii`` and a 28-bit ``product_k3``, which the whole locked bench passes.
+       ``make l4a-proofs`` proves the product (patch 10) and the power (patch 11) equal to the
+       released lane's for every input value, as range conditions and polynomial identities
+       over the lane's own RTL, and catches a 28-bit ``product_k3`` and an 18-bit
+       ``high_low_sum``. The equivalence checker gave no answer on these blocks, so the proof
+       runs on open tools. Open: the unwrap of patch 20, which is sequential, and the shared
+       projection adder of patch 30 have no committed proof for all inputs; they rest on the
+       locked bench, the full-range case, the targeted mutants and sign-off's ``rtl`` check of
+       the netlist against the patched RTL.

@@ -556,3 +556,19 @@ Four-lane known limits
   ``scan_en`` opens them through the test enable. Release 1.0.1-L4 corrects the constraints
   (`Shift constraints`_), and its sign-off times their scan paths (run 26).
 - TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
+
+Area-recovered grade (first pass)
+---------------------------------
+
+The area-recovered grade ``fringe_tracker_l4a`` has the four-lane grade's function, ports,
+register map, supply scheme, modes and budgets, and it is not yet a release. Its die is
+1,909.44 x 1,364.58 um (2.606 mm2, 1.399:1), 77.76 um narrower and 52.92 um lower than the
+grade's, with the keep-out at its north-east corner, nothing on TopVia2 or TopMetal2, and the
+supply pins under the chip's straps at 25% and 75% of its height by the grade's rule (``make
+l4a-check-layout``, run 27). No hand-off views are written for it before its release.
+
+The latency from a frame's last stream word to its sixth correction is 7,797 cycles in the
+four-lane workload (run 27), a tail of 117 cycles against the grade's 108 and the bound of 256,
+so the delay-line controller sees each set of corrections nine cycles (75 ns) later than from
+1.0-L4. The frame and the rate of corrections are the grade's. Sign-off puts its power in the
+sustained workload at 94.6 mW at the typical corner (run 27), against the grade's 96.8 mW.

@@ -134,7 +134,11 @@ l4a-signoff: l4a-gds l4a-sources
 	$(SIGNOFF) run $(L4A_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/l4a || status=1; \
 	exit $$status
 
-CI_STEPS += l4a-function l4a-bench-sim l4a-place l4a-equivalence l4a-early l4a-check-floorplan \
+# Proofs of the lanes' rewritten arithmetic against the released lane, and the targeted
+# mutants of the derivative's new control logic.
+include l4a/proofs/proofs.mk
+
+CI_STEPS += l4a-function l4a-bench-sim l4a-proofs l4a-place l4a-equivalence l4a-early l4a-check-floorplan \
 	l4a-scan-flush l4a-xcheck l4a-gate-mbist l4a-register-clocks-placed
 
 endif

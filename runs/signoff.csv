@@ -59,3 +59,23 @@ fringe_tracker_l4,sustained_frame_lane_cycles,30720
 fringe_tracker_l4,synth_cells,54643
 fringe_tracker_l4,timed_endpoints,58192
 fringe_tracker_l4,wire_length_um,4.13461e+06
+fringe_tracker_l4a,bench_frame_cycles,7680
+fringe_tracker_l4a,bench_lanes,4
+fringe_tracker_l4a,bench_latency_cycles,7797
+fringe_tracker_l4a,bench_sustained_from_ns,429551
+fringe_tracker_l4a,bench_sustained_to_ns,557479
+fringe_tracker_l4a,cell_area_um2,1.02865e+06
+fringe_tracker_l4a,core_area_um2,2.58463e+06
+fringe_tracker_l4a,die_area_um2,2.60558e+06
+fringe_tracker_l4a,excepted_endpoints,3347
+fringe_tracker_l4a,exceptions,23
+fringe_tracker_l4a,hold_slack_ns,0.110872
+fringe_tracker_l4a,latency_tail_cycles,117
+fringe_tracker_l4a,max_delays_ns,93.333
+fringe_tracker_l4a,period_ns,8.333
+fringe_tracker_l4a,power_mw,94.6338
+fringe_tracker_l4a,setup_slack_ns,0.291736
+fringe_tracker_l4a,sustained_frame_lane_cycles,30720
+fringe_tracker_l4a,synth_cells,45767
+fringe_tracker_l4a,timed_endpoints,54271
+fringe_tracker_l4a,wire_length_um,3.82112e+06
