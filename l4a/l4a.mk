@@ -70,7 +70,11 @@ L4A_DIE := $(shell sed -n 's/^set die_\(width\|height\) \([0-9.]*\).*/\2/p' $(L4
 L4A_SYNTH_CELLS := 43253
 L4A_LAYOUT_ARGS := --die $(L4A_DIE) --cells $(L4A_SYNTH_CELLS) --limits signoff/$(TOP)_l4a.limits.toml
 
+# The second bench of the derivative adds a check of IDLE against a pending estimate.
+L4A_INSIDE_FILES := $(INSIDE_FILES) l4a/tb/ft_idle_check.sv
+
 L4A_MAKE = $(MAKE) --no-print-directory -C $(L4A_ROOT) L4_INNER=1 LANES=4 THREADS=$(THREADS) \
+	INSIDE_FILES="$(L4A_INSIDE_FILES)" \
 	FLOW_BUILD=$(L4A_FLOW) GATE_BUILD=$(CURDIR)/$(L4A_BUILD)/gate SIGNOFF_CONFIG=$(L4A_CONFIG) \
 	DESIGN_JSON=l4a/design.json CHECK_LAYOUT_ARGS="$(L4A_LAYOUT_ARGS)"
 
@@ -121,7 +125,8 @@ l4a-register-clocks: l4a-eco
 l4a-register-clocks-placed: l4a-place
 	$(call register_clocks,register_clocks_l4a_placed,$(L4A_FLOW)/6_place.def,placed)
 
-# The GDS, the project's own checks and the whole sign-off of the derivative.
+# The GDS, the project's own checks, the lane proofs, the targeted mutants and the whole sign-off
+# of the derivative.
 L4A_CHECKS := final-timing check-layout check-top-metal check-tdo scan-order scan-flush xcheck gate-mbist fill-density
 
 .PHONY: l4a-signoff
@@ -130,13 +135,14 @@ l4a-signoff: l4a-gds l4a-sources
 	for step in $(L4A_CHECKS); do \
 		$(L4A_MAKE) $$step || status=1; \
 	done; \
-	$(MAKE) --no-print-directory l4a-register-clocks || status=1; \
+	$(MAKE) --no-print-directory l4a-register-clocks l4a-proofs l4a-mutants || status=1; \
 	$(SIGNOFF) run $(L4A_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/l4a || status=1; \
 	exit $$status
 
 # Proofs of the lanes' rewritten arithmetic against the released lane, and the targeted
 # mutants of the derivative's new control logic.
 include l4a/proofs/proofs.mk
+include l4a/mutants/mutants.mk
 
 CI_STEPS += l4a-function l4a-bench-sim l4a-proofs l4a-place l4a-equivalence l4a-early l4a-check-floorplan \
 	l4a-scan-flush l4a-xcheck l4a-gate-mbist l4a-register-clocks-placed

@@ -61,10 +61,10 @@ reason = "a correction beat is {5'b0, telescope[2:0], correction[23:0]}; the top
 
 [[extra_bench]]
 top = "fringe_tracker_tb"
-files = ["tb/ft_tb_inside.sv", "tb/ft_tb_protocol.sv", "tb/ft_tb_boundary_register.sv", "tb/fringe_tracker_tb.sv"]
+files = ["tb/ft_tb_inside.sv", "l4a/tb/ft_idle_check.sv", "tb/ft_tb_protocol.sv", "tb/ft_tb_boundary_register.sv", "tb/fringe_tracker_tb.sv"]
 inc = ["tb"]
 defines = ["FT_TB_INSIDE"]
-plusargs = ["+test=resets_inside", "+test=mbist_fault"]
+plusargs = ["+test=resets_inside", "+test=mbist_fault", "+test=access"]
 
 # SCAN
 
