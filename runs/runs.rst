@@ -363,3 +363,15 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      - 54,656 synthesized, 57,545 logic after layout (1.0.1-L4)
      - 1,158,490 (sign-off, 1.0.1-L4)
      - ``012_release_1_0_1.rst``
+   * - 27
+     - 4dc4a6a
+     - 4
+     - area-recovered grade ``fringe_tracker_l4a``, first pass: RTL freeze of five patches, flow to the filled GDS on its own die (1,909.44 x 1,364.58 um), whole sign-off OPEN on TM2.c alone (with the figures recorded)
+     - +0.292
+     - 0
+     - +0.111
+     - 0 in the router's report, one gcell in the congestion map
+     - 0 router; sign-off TM2.c only
+     - 45,780 synthesized, 49,275 logic after layout
+     - 754,440 (synthesized); 1,028,649 (sign-off)
+     - ``013_area_recovery.rst``
