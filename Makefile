@@ -630,6 +630,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory revision-views-1.1 eco-register-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory release-run RELEASE=1.1.1 || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_ONLY_STEPS) || status=1; \
 	$(MAKE) --no-print-directory revision-views-L4 l4-register-clocks || status=1; \
 	$(MAKE) --no-print-directory l4-signoff || status=1; \
 	$(MAKE) --no-print-directory release-run RELEASE=1.0.1-L4 || status=1; \
@@ -671,13 +672,18 @@ release-verdicts:
 	printf '%-7s %-14s SIGNOFF %s\n' l4a l4a "$$verdict"
 
 # CI
-# Every step runs even after one fails, and the last line counts them.
+# Every step runs even after one fails, and the last line counts them. The four-lane grade's
+# steps on its placed database run in make signoff only, to keep CI within 20 minutes once the
+# area-recovered grade's steps joined it. The grade's sources do not change.
 CI_STEPS := model-check function bench-sim check-views place equivalence early check-floorplan scan-flush xcheck gate-mbist
+SIGNOFF_ONLY_STEPS := l4-place l4-equivalence l4-early l4-check-floorplan l4-scan-flush l4-xcheck l4-gate-mbist \
+	l4-register-clocks-placed
+CI_RUN_STEPS = $(filter-out $(SIGNOFF_ONLY_STEPS),$(CI_STEPS))
 
 .PHONY: ci
 ci:
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_RUN_STEPS); do \
 		echo "== ci: $$step"; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; result=failed; fi; \
