@@ -715,7 +715,9 @@ loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
        released lane's for every input value, as range conditions and polynomial identities
        over the lane's own RTL, and catches a 28-bit ``product_k3`` and an 18-bit
        ``high_low_sum``. The equivalence checker gave no answer on these blocks, so the proof
-       runs on open tools. Open: the unwrap of patch 20, which is sequential, and the shared
-       projection adder of patch 30 have no committed proof for all inputs; they rest on the
-       locked bench, the full-range case, the targeted mutants and sign-off's ``rtl`` check of
-       the netlist against the patched RTL.
+       runs on open tools. The same target proves the loop with the shared projection adder
+       (patch 30) equal to the released loop register by register (2,071 pairs), and catches
+       two mutants of the adder's select. Open: the unwrap of patch 20 and the table registers
+       of patch 12 have no proof for all inputs; they rest on the locked bench, the full-range
+       case, the targeted mutants and sign-off's ``rtl`` check of the netlist against the
+       patched RTL.
