@@ -679,8 +679,10 @@ loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
      - The derivative's RTL is five patches in ``l4a/rtl/`` applied to a copy in
        ``build/l4a/src/``, and its settings are added to a copy of the grade's flow. Nothing of
        ``rtl/``, ``flow/``, ``constraints/`` or ``tools/`` changed.
-     - The view header commits stay 5893317, 0e540e2 and d888d91 (``make -pn``). One ``make
-       signoff`` in a clean clone with all three releases at their released sums is run 28.
+     - The view header commits stay 5893317, 0e540e2 and d888d91 (``make -pn``). Run 28, one ``make
+       signoff`` in a clean clone of c43ca6a, rebuilt the three releases with their released
+       ``final.def`` sums and ``rebuilt`` passing, each whole sign-off open on TM2.c alone.
+       Closed for the releases.
    * - A3
      - A step accepted at placed setup above zero can fail at sign-off, since the grade lost
        0.22 to 0.47 ns from placement to final, and the candidates sit on tight paths.

@@ -7,7 +7,7 @@ patches on a copy of the released RTL, and its flow the grade's with its own out
 (``l4a/README.rst``). This record covers the area analysis, the recovery steps, the derivative's
 RTL freeze, the floorplan at the new outline and one pass of the whole flow with its whole
 sign-off (run 27, commit 4dc4a6a and the sign-off configuration of the commit that adds this
-record). Run 28 is the clean-clone ``make signoff`` with the three releases beside it.
+record). Run 28 is the clean-clone ``make signoff`` with the three releases.
 
 Where the area is
 -----------------
@@ -266,6 +266,40 @@ the layout check with the new die, the TopMetal2 check, ``tdo`` and ``tdo_oe``, 
 the scan flush, the unknown-output check, the memory BIST on the final netlist, the registers
 by clock in every mode at slow and fast, and the fill density.
 
+Run 28: make signoff beside the releases
+----------------------------------------
+
+Run 28 cloned commit c43ca6a beside the locked limits, with an empty build folder, and started
+one ``make signoff`` on eight threads, which now ends with the derivative's whole sign-off. The
+three releases came out as released:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - whole sign-off
+     - ``--release``
+     - ``final.def``
+   * - 1.0.1
+     - ``SIGNOFF OPEN``, 31 passed, open on TM2.c alone; ``rebuilt`` 7 of 7, ``record`` 22 of 22
+     - ``SIGNOFF FAIL`` on TM2.c alone
+     - ``be31c3ea...d296667``, run 14's
+   * - 1.1.1
+     - ``SIGNOFF OPEN``, 32 passed, open on TM2.c alone; ``rebuilt`` 5 of 5, ``record`` 22 of 22
+     - ``SIGNOFF FAIL`` on TM2.c alone
+     - ``4400148c...d5f7c594``, run 15's
+   * - 1.0.1-L4
+     - ``SIGNOFF OPEN``, 31 passed, open on TM2.c alone; ``rebuilt`` 10 of 10, ``record`` 22 of
+       22
+     - ``SIGNOFF FAIL`` on TM2.c alone
+     - ``a7f93076...53c580217``, run 24's
+
+The register check passed in every mode at slow and fast on the three final layouts. The run
+had reached the 1.0.1-L4 release run after 3 hours 4 minutes, slower than run 26's 161 minutes,
+because CI ran three times and other runs of the derivative beside it. The session ended before the derivative's part of the run, so
+the derivative's whole sign-off in a clean clone was not run. Run 27's whole sign-off of the
+same RTL and layout, in the working checkout, stands for it here.
+
 Before and after
 ----------------
 
@@ -343,6 +377,8 @@ What failed or went unchecked
 -----------------------------
 
 - TM2.c stays open as the ``tool:`` row, as for every release.
+- Run 28 did not reach the derivative's whole sign-off in the clean clone before the session
+  ended.
 - The derivative's die is not yet a locked goal, and it has no hand-off views. Both wait for
   the job that locks and closes it.
 - No proof for all inputs covers patches 12 and 20 (see Proofs). Review finding A5 is open for

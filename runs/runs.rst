@@ -375,3 +375,15 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      - 45,780 synthesized, 49,275 logic after layout
      - 754,440 (synthesized); 1,028,649 (sign-off)
      - ``013_area_recovery.rst``
+   * - 28
+     - c43ca6a
+     - 2 and 4
+     - ``make signoff`` in a clean clone after the area-recovered grade's commits: 1.0.1, 1.1.1 and 1.0.1-L4 rebuilt with their released ``final.def`` sums, each whole sign-off OPEN on TM2.c alone, each release run FAIL on it alone; the derivative's part not reached before the session ended
+     - +0.295 (1.0.1-L4), +0.434 (1.0.1 and 1.1.1)
+     - 0
+     - +0.113 (1.0.1-L4), +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - as released
+     - as released
+     - ``013_area_recovery.rst``
