@@ -112,5 +112,12 @@ value = "bench_latency_cycles - 30720 / bench_lanes"
 max = 256
 
 # OUTLINE
-# The die follows the derivative's synthesized cell area by the 52% rule and is
-# locked here as a goal once its first floorplan lands.
+# Fixed at the derivative's RTL freeze: 754,440 um2 of synthesized cells at 52%
+# of the area left by macros, halos and the keep-out, on the row and site grid,
+# gives 1,909.44 x 1,364.58 um. The band allows row and site rounding only; the
+# outline no longer follows the netlist.
+
+[[goal]]
+figure = "die_area_um2"
+min = 2596000
+max = 2616000
