@@ -1,0 +1,21 @@
+# RELEASE IDENTITY
+# A released configuration's views name in their first line the commit that they were built
+# from, which releases/sources.toml holds with what the layout and views read. The header comes
+# from there and not from the last commit of whole folders, so that a file added where no release
+# reads it leaves every release's views and sums as they are. A changed file that a release
+# reads turns its header into "COMMIT with changed sources", and those views then differ from the
+# committed ones. These assignments come before the rules' own, and override them.
+RELEASE_HEADERS := $(shell python3 scripts/release_sources.py --headers 1.0 1.1 1.0-L4 \
+	1.0+revision 1.1+revision 1.0-L4+revision)
+release_header = $(subst ~, ,$(word $(1),$(RELEASE_HEADERS)))
+
+override VIEW_COMMIT         := $(call release_header,1)
+override ECO_VIEW_COMMIT     := $(call release_header,2)
+override L4_VIEW_COMMIT      := $(call release_header,3)
+override REVISION_COMMIT_1.0 := $(call release_header,4)
+override REVISION_COMMIT_1.1 := $(call release_header,5)
+override REVISION_COMMIT_L4  := $(call release_header,6)
+
+.PHONY: check-release-sources
+check-release-sources:
+	python3 scripts/release_sources.py
