@@ -557,18 +557,195 @@ Four-lane known limits
   (`Shift constraints`_), and its sign-off times their scan paths (run 26).
 - TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
 
-Area-recovered grade (first pass)
----------------------------------
+Area-recovered grade
+--------------------
 
-The area-recovered grade ``fringe_tracker_l4a`` has the four-lane grade's function, ports,
-register map, supply scheme, modes and budgets, and it is not yet a release. Its die is
-1,909.44 x 1,364.58 um (2.606 mm2, 1.399:1), 77.76 um narrower and 52.92 um lower than the
-grade's, with the keep-out at its north-east corner, nothing on TopVia2 or TopMetal2, and the
-supply pins under the chip's straps at 25% and 75% of its height by the grade's rule (``make
-l4a-check-layout``, run 27). No hand-off views are written for it before its release.
+The area-recovered grade ``fringe_tracker_l4a`` is the four-lane grade with its arithmetic
+rebuilt for less area (*fringe_tracker specification*, section Area-recovered grade). It has the
+grade's function, ports, pin sides and layers, register map, supply scheme, TAP, resets, scan
+pins, modes and budgets, and the sections on the four-lane grade hold for it except where this
+section says otherwise. It is not a release yet. Its figures come from run 27, the first pass of
+its layout with its whole sign-off, which ended open on TopMetal2 density alone (run record
+*Area-recovered grade, first pass*). Its tables are generated into ``doc/tables/l4a/`` by ``make
+l4a-notes-tables``, which reads run 27 unless ``L4A_NOTES_RUN`` and ``L4A_SIGNOFF_FULL`` name
+another.
 
-The latency from a frame's last stream word to its sixth correction is 7,797 cycles in the
-four-lane workload (run 27), a tail of 117 cycles against the grade's 108 and the bound of 256,
-so the delay-line controller sees each set of corrections nine cycles (75 ns) later than from
-1.0-L4. The frame and the rate of corrections are the grade's. Sign-off puts its power in the
-sustained workload at 94.6 mW at the typical corner (run 27), against the grade's 96.8 mW.
+Area-recovered outline, keep-out and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the derivative the die is 1,909.44 x 1,364.58 um (2.606 mm2, 1.399:1) with its origin at the
+lower left corner, 77.76 um narrower and 52.92 um lower than the grade's, with the same margins
+of the rows to its edges. Its north-east corner holds a 120 x 120 um keep-out for the chip's
+monitor, from x = 1,789.44 to 1,909.44 um and y = 1,244.58 to 1,364.58 um, empty on every layer
+and open in the abstract LEF as in 1.0. The block draws on Metal1 to TopMetal1. TopMetal2 over
+the whole block is the chip's, and the block has nothing on it or on TopVia2, fill included
+(``make l4a-check-top-metal`` and ``make l4a-check-layout`` on run 27's layout).
+
+Area-recovered supply straps and taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 straps cross the derivative in two rows, at 25% and 75% of its height
+(y = 341.145 and 1,023.435 um), each row a VDD strap and a VSS strap 30 um apart, VDD below. The
+block's supply pins are 6 x 10 um TopMetal1 rectangles under them, where they cross the block's
+TopMetal1 straps at 1/6, 1/2 and 5/6 of its width, six a rail in two rows of three:
+
+- VDD at x = 313.24, 949.72 and 1,586.20 um, y = 326.145 and 1,008.435 um (centres);
+- VSS at x = 323.24, 959.72 and 1,596.20 um, y = 356.145 and 1,038.435 um (centres).
+
+The chip drops a via stack from each strap onto each of these twelve pins. They are the only
+supply connections of the derivative, and its sign-off takes them as its ideal sources. The
+``VDD`` and ``VSS`` rows of the pin table below give the same places, and ``make
+l4a-check-views`` holds the LEF's supply pins to them.
+
+Area-recovered pins
+~~~~~~~~~~~~~~~~~~~
+
+The 204 signal pins stand on the edges of 1.0, each a 0.2 um wide shape that touches the die's
+edge: west pins on Metal3 between y = 333.06 and 1,017.66 um, east pins on Metal3 between
+y = 24.78 and 628.74 um, and south pins on Metal2 between x = 1,315.68 and 1,886.88 um. The
+north edge has none. The chip's clock and reset entry points are:
+
+- ``clk_core`` on the west edge at y = 607.74 um, and ``rst_core_n`` at y = 333.06 um;
+- ``clk_fabric`` on the south edge at x = 1,403.04 um, and ``rst_fabric_n`` at x = 1,391.52 um;
+- ``tck`` at x = 1,416.48 um and ``trst_n`` at x = 1,411.68 um on the south edge.
+
+The table below gives every pin shape of run 27's ``final.def``.
+
+.. include:: tables/l4a/pins.rst
+
+Area-recovered power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sustained four-lane workload (bench ``+test=workload +case=workload_l4``, frames of
+7,680 cycles) the derivative draws 94.6 mW at the typical corner (run 27), against 96.8 mW for
+1.0-L4 (run 24), and 118.3 mW at 1.25 times that workload. Static drop from the twelve pins is
+0.64% on VDD (7.69 mV) and 0.50% on VSS (5.94 mV) at 94.6 mW (run 27), which gives 0.80%
+(9.61 mV) and 0.62% (7.43 mV) at 1.25 times. Of the 2% that the requirements allow at 1.25
+times the workload, the chip's straps, vias and bumps may therefore add at most 1.20% on VDD and
+1.38% on VSS.
+
+.. include:: tables/l4a/power.rst
+
+Area-recovered port budgets and slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of 1.0 hold unchanged. The derivative's ``shift`` mode is the revised one of
+releases 1.0.1, 1.1.1 and 1.0.1-L4 (`Shift constraints`_), which its flow and its sign-off both
+read. The table gives the worst slack at each port group when the chip takes its whole budget,
+from run 27's whole sign-off, made by ``make l4a-notes-tables`` as ``make port-slack`` makes
+1.0's. The tightest group is again the east corrections in ``func`` at slow, with 1.229 ns left
+after their 4.2 ns budget (grade 1.167 ns, run 24). The block's worst path is +0.292 ns of setup
+at slow and +0.111 ns of hold at fast.
+
+.. include:: tables/l4a/port_slack.rst
+
+Area-recovered clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's trees are shorter than the grade's. On run 27 the ``clk_core`` registers see a
+mean arrival of 1.765 ns at slow against 2.090 ns on run 24. The SRAM clock pins again lead the
+registers on purpose, by a mean 0.47 ns at slow and 0.19 ns at fast.
+
+.. include:: tables/l4a/clocks.rst
+
+Area-recovered scan and memory BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains keep 1.0's ports, clocks and shift procedure. Seven chains on ``clk_core`` hold
+1,110 flops each (1.0-L4: 1,197 or 1,198) and the chain on ``clk_fabric`` 98. The 143 spare
+flops are on none. At the 20 MHz shift clocks a load of the longest chain takes 1,110 shifts,
+55.5 us (1.0-L4: 59.9 us), and a pattern with its overlapped unload and one capture cycle about
+56 us. On run 27's final netlist ``make l4a-scan-flush`` passed on all eight chains. The order
+file ``fringe_tracker.scan_order`` is written by ``make l4a-views``. Capture has not been
+simulated, and no pattern count is known.
+
+.. include:: tables/l4a/scan_chains.rst
+
+The derivative has the grade's 13 macros, BIST, start procedure from the TAP or the host and
+result bits. On run 27's final netlist, ``make l4a-gate-mbist`` started a run from the TAP and
+read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the start, as on the grade.
+
+Area-recovered latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frame stays 7,680 cycles, and the delay-line controller receives six corrections every
+64 us as from 1.0-L4. The latency from a frame's last stream word to its sixth correction is
+7,797 cycles in the four-lane workload (run 27). That is a tail of 117 cycles against the bound
+of 256 (7,936 cycles in all) and the grade's 108 (run 24). Each set of corrections therefore
+arrives nine cycles (75 ns) later than from 1.0-L4, the time of the last baseline's unwrap
+sequence. The east stream's handshake and budget are those of 1.0.
+
+Area-recovered hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make l4a-views`` writes the derivative's views into ``build/l4a/flow/views/`` from its final
+database with the grade's views script, one view a session. The Liberty models are those of the
+grade, one for the functional modes and one for shift at each corner. The shift SDC view and the
+shift models are written from the revised constraints (``revision/shift.sdc`` and
+``revision/model_shift.sdc``) as for 1.0.1-L4, but by the same make as every other view and with
+the same header. The LEF, Liberty and SDC files are committed in ``views/l4a/`` by ``make
+l4a-refresh-views``, each with a first line that names ``make l4a-views`` and the commit of the
+derivative's sources. Sign-off's ``rebuilt`` check holds them equal to what a checkout builds,
+and ``make l4a-check-views`` reads them as the chip would. The other views stay built, and ``make
+l4a-view-sums`` gives the size and SHA-256 of every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - committed
+   * - abstract, without the keep-out's obstructions
+     - ``fringe_tracker.lef``
+     - yes
+   * - Liberty, functional modes (``func``, ``mbist``)
+     - ``fringe_tracker_func_slow.lib``, ``_typ``, ``_fast``
+     - yes
+   * - Liberty, ``shift`` and capture at the pins
+     - ``fringe_tracker_shift_slow.lib``, ``_typ``, ``_fast``
+     - yes
+   * - SDC of each mode
+     - ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc``, ``fringe_tracker_shift.sdc``
+     - yes
+   * - netlist
+     - ``fringe_tracker.v``
+     - no
+   * - GDS with fill
+     - ``fringe_tracker.gds``
+     - no
+   * - parasitics of each corner
+     - ``fringe_tracker_slow.spef``, ``_typ``, ``_fast``
+     - no
+   * - scan order
+     - ``fringe_tracker.scan_order``
+     - no
+
+Area-recovered grade in place of 1.0-L4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that takes the derivative in place of 1.0-L4 keeps its connections, port budgets, modes,
+TAP and BIST procedures, and changes the following:
+
+- The die, 1,909.44 x 1,364.58 um in place of 1,987.20 x 1,417.50 um, with the keep-out from
+  (1,789.44, 1,244.58) um in place of (1,867.20, 1,297.50) um.
+- Every pin coordinate. The signal pins keep their edges and layers but move along them, the
+  east pins most. The strap rows move to y = 341.145 and 1,023.435 um and the twelve supply pins
+  with them.
+- Every hand-off view, from ``views/l4a/`` and the derivative's build. The chains are 1,110
+  flops long in place of 1,197 or 1,198.
+- The latency tail, 117 cycles in place of 108, within the same bound of 256.
+- The power, 94.6 mW in place of 96.8 mW, which leaves the chip 1.20% of IR drop on VDD in place
+  of 1.14%, and 1.38% on VSS as before.
+
+Software cannot tell the two blocks apart. ``ID`` reads 0x46540100 and ``CAPS`` reads 0x00000804
+(four lanes, eight trials a lane) in both, and the TAP's IDCODE is 0x1F7A0001 in both. No patch
+of ``l4a/rtl/`` touches the host block (``ft_host.sv``) or the TAP. A chip whose software must
+know which block it carries has to say so outside the block.
+
+Area-recovered known limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative is not a release. Its whole sign-off ran in the working checkout (run 27). The
+  clean-clone ``make signoff`` of run 28 ended before it reached the derivative.
+- TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
+- Patches 12 and 20 have no proof for all inputs (``l4a/README.rst``).

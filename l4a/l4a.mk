@@ -136,6 +136,7 @@ l4a-signoff: l4a-gds l4a-sources
 		$(L4A_MAKE) $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory l4a-register-clocks l4a-proofs l4a-mutants || status=1; \
+	$(MAKE) --no-print-directory l4a-check-views || status=1; \
 	$(SIGNOFF) run $(L4A_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/l4a || status=1; \
 	exit $$status
 
@@ -143,8 +144,9 @@ l4a-signoff: l4a-gds l4a-sources
 # mutants of the derivative's new control logic.
 include l4a/proofs/proofs.mk
 include l4a/mutants/mutants.mk
+include l4a/views.mk
 
-CI_STEPS += l4a-function l4a-bench-sim l4a-proofs l4a-place l4a-equivalence l4a-early l4a-check-floorplan \
+CI_STEPS += l4a-function l4a-bench-sim l4a-check-views l4a-proofs l4a-place l4a-equivalence l4a-early l4a-check-floorplan \
 	l4a-scan-flush l4a-xcheck l4a-gate-mbist l4a-register-clocks-placed
 
 endif

@@ -130,3 +130,47 @@ build = "sh tests/gate/plant_fault.sh bist_data build/l4a/flow/final.v"
 command = "make l4a-gate-mbist"
 says = "GATE MBIST FAIL"
 needs = ["build/l4a/flow/final.v"]
+
+# HAND-OFF VIEWS
+# Written by make l4a-views from the derivative's final database, the shift SDC and the shift models
+# from the revised constraints.
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker.lef"
+built = "build/l4a/flow/views/fringe_tracker.lef"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_func_slow.lib"
+built = "build/l4a/flow/views/fringe_tracker_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_func_typ.lib"
+built = "build/l4a/flow/views/fringe_tracker_func_typ.lib"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_func_fast.lib"
+built = "build/l4a/flow/views/fringe_tracker_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_shift_slow.lib"
+built = "build/l4a/flow/views/fringe_tracker_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_shift_typ.lib"
+built = "build/l4a/flow/views/fringe_tracker_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_shift_fast.lib"
+built = "build/l4a/flow/views/fringe_tracker_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_func.sdc"
+built = "build/l4a/flow/views/fringe_tracker_func.sdc"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_mbist.sdc"
+built = "build/l4a/flow/views/fringe_tracker_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/l4a/fringe_tracker_shift.sdc"
+built = "build/l4a/flow/views/fringe_tracker_shift.sdc"
