@@ -663,6 +663,11 @@ signoff-l4a:
 	$(MAKE) --no-print-directory release-verdicts RELEASE_WANT=1.0-L4A; \
 	exit $$status
 
+# Each release's sources against the commit that its views name (releases/releases.mk).
+.PHONY: check-release-sources
+check-release-sources:
+	python3 scripts/release_sources.py
+
 signoff-1.0: gds views revision-views-1.0
 	@status=0; \
 	for step in revision-final-timing-1.0 check-layout check-top-metal check-tdo check-views scan-order scan-flush \

@@ -6,7 +6,7 @@
 # reads turns its header into "COMMIT with changed sources", and those views then differ from the
 # committed ones. These assignments come before the rules' own, and override them.
 RELEASE_HEADERS := $(shell python3 scripts/release_sources.py --headers 1.0 1.1 1.0-L4 \
-	1.0+revision 1.1+revision 1.0-L4+revision)
+	1.0+revision 1.1+revision 1.0-L4+revision 1.0-L4A)
 release_header = $(subst ~, ,$(word $(1),$(RELEASE_HEADERS)))
 
 override VIEW_COMMIT         := $(call release_header,1)
@@ -15,7 +15,4 @@ override L4_VIEW_COMMIT      := $(call release_header,3)
 override REVISION_COMMIT_1.0 := $(call release_header,4)
 override REVISION_COMMIT_1.1 := $(call release_header,5)
 override REVISION_COMMIT_L4  := $(call release_header,6)
-
-.PHONY: check-release-sources
-check-release-sources:
-	python3 scripts/release_sources.py
+override L4A_VIEW_COMMIT     := $(call release_header,7)
