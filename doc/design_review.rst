@@ -723,3 +723,21 @@ loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
        of patch 12 have no proof for all inputs; they rest on the locked bench, the full-range
        case, the targeted mutants and sign-off's ``rtl`` check of the netlist against the
        patched RTL.
+   * - A6
+     - The views' header commit was the last commit of whole folders (``rtl``, ``constraints``,
+       ``flow``, ``tools`` and the grade's), so a new file that no release reads, such as an
+       equivalence job in ``tools/``, moved the header of every release and failed ``rebuilt``.
+       This kept the proofs of patches 12 and 20 out of the repository (A2, A5).
+     - serious
+     - Each released configuration's header is the commit pinned for it in
+       ``releases/sources.toml``, with the files, folders, Makefile lines and wildcard folders
+       that its layout and views read. ``scripts/release_sources.py`` holds the working tree to
+       them (``make check-release-sources``, the first step of ``make signoff-releases``), and a
+       changed byte in a read file turns the header into "with changed sources". The final
+       timing of 1.0.1, 1.1.1 and 1.0.1-L4 now reads the revised shift mode
+       (``revision/final_timing.mk``).
+     - Run 30, a clean clone of ed8a2d0 on run 28's build: with a file added under ``tools/``
+       and committed, every release passed the check, the views of 1.0, 1.1, 1.0-L4 and the
+       revised views rebuilt from the final databases passed ``rebuilt`` (7 of 7, 5 of 5, 10 of 10) with
+       the released ``final.def`` sums; one changed byte in ``flow/cts.tcl`` failed the check
+       for 1.0, 1.1 and 1.0-L4 and marked all six headers. Closed.
