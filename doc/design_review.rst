@@ -681,8 +681,9 @@ loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
        ``rtl/``, ``flow/``, ``constraints/`` or ``tools/`` changed.
      - The view header commits stay 5893317, 0e540e2 and d888d91 (``make -pn``). Run 28, one ``make
        signoff`` in a clean clone of c43ca6a, rebuilt the three releases with their released
-       ``final.def`` sums and ``rebuilt`` passing, each whole sign-off open on TM2.c alone.
-       Closed for the releases.
+       ``final.def`` sums and ``rebuilt`` passing, each whole sign-off open on TM2.c alone. Run 29, ``make
+       signoff-releases`` in a clean clone of ed8a2d0, did so again after the header fix of
+       A6. Closed for the releases.
    * - A3
      - A step accepted at placed setup above zero can fail at sign-off, since the grade lost
        0.22 to 0.47 ns from placement to final, and the candidates sit on tight paths.
@@ -702,8 +703,11 @@ loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
      - No die goal in the derivative's limits until its die is locked. The outline comes from
        the grid rule (``scripts/outline.py``), and the channel and corridor widths are the
        grade's.
-     - ``signoff validate`` (no goal); ``make l4a-check-layout`` holds 1,909.44 x 1,364.58 um;
-       run 27's global route ends with no overflow. The die goal stays open for the lock.
+     - ``make l4a-check-layout`` holds 1,909.44 x 1,364.58 um. The lock now holds the die as a
+       goal of 2,596,000 to 2,616,000 um2 (2,605,584 um2). Run 27's global-route stage ends with
+       no overflow, and the detail-route stage's global route with one Metal2 edge one track
+       over the adjusted capacity and none over the real tracks, at a macro's pins beside a
+       strap (``runs/014_release_1_0_l4a.rst``). Closed with run 31's whole sign-off.
    * - A5
      - Every bench case drives phasors of amplitude 2047, so an undersized intermediate of the
        three-multiplier form (k3 reaching 2^27) would pass the locked bench.
@@ -719,10 +723,14 @@ loop. The first pass is run 27 (``runs/013_area_recovery.rst``).
        ``high_low_sum``. The equivalence checker gave no answer on these blocks, so the proof
        runs on open tools. The same target proves the loop with the shared projection adder
        (patch 30) equal to the released loop register by register (2,071 pairs), and catches
-       two mutants of the adder's select. Open: the unwrap of patch 20 and the table registers
-       of patch 12 have no proof for all inputs; they rest on the locked bench, the full-range
-       case, the targeted mutants and sign-off's ``rtl`` check of the netlist against the
-       patched RTL.
+       two mutants of the adder's select. Since run 32 it also proves the unwrap of patch 20
+       (the released unwrap equal to an unrolled copy of its 14 steps over the integers, and
+       the patched sequence equal to that copy after the step counter's invariant) and the
+       table path of patch 12 (equal to the path before the patch from a reset, in the
+       equivalence checker), and refutes a swapped step of the copy, a swapped step of the RTL
+       and write data loaded on the wrong condition (``l4a/proofs/README.rst``). The unwrap's
+       link assumes the configuration and the winner hold for its 15 cycles, as the host and
+       the search guarantee. Closed.
    * - A6
      - The views' header commit was the last commit of whole folders (``rtl``, ``constraints``,
        ``flow``, ``tools`` and the grade's), so a new file that no release reads, such as an

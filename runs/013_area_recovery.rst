@@ -242,9 +242,12 @@ the ECO stage, antenna repair after every route and the decaps before detailed r
 
 The floorplan's regions fill to 70.8 to 71.5%, the phasor channels to 19.5% and 26.6% and the
 accumulator fence to 58.8% (specification, section Area-recovered grade). Placed setup was
-+0.613 ns. Global route read -0.376 ns before repair, and the router's final report gave no
-overflow on any layer; the congestion map (``runs/l4a_congestion.png``) marks one gcell with an
-edge over capacity, in the northern accumulator channel at about (533, 1,224) um. Detailed
++0.613 ns. Global route read -0.376 ns before repair, and the global-route stage's report gave
+no overflow on any layer. The congestion map (``runs/l4a_congestion.png``) marks one gcell edge
+in the northern accumulator channel at about (533, 1,224) um. It reads the detail-route stage's
+own global route, whose report lists that edge one Metal2 track over the router's adjusted
+capacity, with free real tracks; the release record (``runs/014_release_1_0_l4a.rst``, section
+Closure figures of run 27) traces it. Detailed
 routing ended with no violations, and the ECO stage left +0.291 ns setup and +0.111 ns hold.
 
 .. image:: l4a_layout.png
@@ -323,7 +326,8 @@ whole sign-off and project checks.
      - 1,028,649, 49,275
    * - global-route overflow
      - 0
-     - 0 in the router's report, one gcell in the congestion map
+     - 0 in the global-route stage; one Metal2 edge over the adjusted capacity, none over the
+       real tracks, in the detail-route stage's global route
    * - router violations, antenna
      - 0, 0
      - 0, 0

@@ -370,7 +370,7 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      - +0.292
      - 0
      - +0.111
-     - 0 in the router's report, one gcell in the congestion map
+     - 0 in the global-route stage; 1 Metal2 edge over the adjusted capacity only, in the detail-route stage's global route
      - 0 router; sign-off TM2.c only
      - 45,780 synthesized, 49,275 logic after layout
      - 754,440 (synthesized); 1,028,649 (sign-off)
@@ -387,3 +387,51 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      - as released
      - as released
      - ``013_area_recovery.rst``
+   * - 29
+     - ed8a2d0
+     - 2 and 4
+     - ``make signoff-releases`` in a clean clone after the release-identity fix: 1.0.1, 1.1.1 and 1.0.1-L4 rebuilt with their released ``final.def`` sums and views, final timing in the revised shift mode, each whole sign-off OPEN on TM2.c alone, each release run FAIL on it alone (182 minutes)
+     - +0.295 (1.0.1-L4), +0.434 (1.0.1 and 1.1.1)
+     - 0
+     - +0.113 (1.0.1-L4), +0.109
+     - none
+     - 0 router; sign-off TM2.c only
+     - as released
+     - as released
+     - ``014_release_1_0_l4a.rst``
+   * - 30
+     - ed8a2d0 and one added file
+     - 2 and 4
+     - release identity check on run 28's build: a file added under ``tools/`` moves no header and the rebuilt views pass ``rebuilt``; one changed byte in ``flow/cts.tcl`` fails the release sources' check
+     -
+     -
+     -
+     -
+     -
+     - as released
+     - as released
+     - ``014_release_1_0_l4a.rst``
+   * - 31
+     - 874367b
+     - 4
+     - ``make signoff-l4a`` in a clean clone: release 1.0-L4A built from the RTL to the views, ``final.def`` equal to run 27's, whole sign-off OPEN on TM2.c alone (``goals`` with the locked die, ``rebuilt`` 10 of 10), release run FAIL on TM2.c alone (56 minutes)
+     - +0.292
+     - 0
+     - +0.111
+     - 0 in the global-route stage; 1 Metal2 edge over the adjusted capacity only, in the detail-route stage's global route
+     - 0 router; sign-off TM2.c only
+     - 45,767 synthesized, 49,275 logic after layout
+     - 754,440 (synthesized); 1,028,649 (sign-off)
+     - ``014_release_1_0_l4a.rst``
+   * - 32
+     - 46aa81a and the new proof scripts
+     - 4
+     - ``make l4a-proofs`` with the proofs of patches 12 and 20: every proof passed and the three new mutants refuted, 81 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``014_release_1_0_l4a.rst``
