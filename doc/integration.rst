@@ -564,9 +564,10 @@ The area-recovered grade ``fringe_tracker_l4a`` is the four-lane grade with its 
 rebuilt for less area (*fringe_tracker specification*, section Area-recovered grade). It has the
 grade's function, ports, pin sides and layers, register map, supply scheme, TAP, resets, scan
 pins, modes and budgets, and the sections on the four-lane grade hold for it except where this
-section says otherwise. It is not a release yet. Its figures come from run 27, the first pass of
-its layout with its whole sign-off, which ended open on TopMetal2 density alone (run record
-*Area-recovered grade, first pass*). Its tables are generated into ``doc/tables/l4a/`` by ``make
+section says otherwise. It is released as 1.0-L4A. Its layout is run 27's, which run 31 built
+again from a clean clone with the same ``final.def``, and whose whole sign-off ended open on
+TopMetal2 density alone in both runs (run records *Area-recovered grade, first pass* and
+*Release 1.0-L4A*). Its figures come from run 27 and agree with run 31's. Its tables are generated into ``doc/tables/l4a/`` by ``make
 l4a-notes-tables``, which reads run 27 unless ``L4A_NOTES_RUN`` and ``L4A_SIGNOFF_FULL`` name
 another.
 
@@ -745,7 +746,6 @@ know which block it carries has to say so outside the block.
 Area-recovered known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The derivative is not a release. Its whole sign-off ran in the working checkout (run 27). The
-  clean-clone ``make signoff`` of run 28 ended before it reached the derivative.
 - TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
-- Patches 12 and 20 have no proof for all inputs (``l4a/README.rst``).
+- Four of its five patches are proven against the released RTL with open tools, since the
+  equivalence checker gave no answer on them (``l4a/README.rst``).

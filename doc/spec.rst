@@ -1125,8 +1125,8 @@ The smallest grid size within 0.5% of 1.4 whose core is not below the need is
 * core 1,904.64 x 1,357.02 um = 2,584,635 um2
 * 51.8% utilization of the core left by macros, halos and keep-out
 
-``make l4a-check-layout`` fails if the die differs. The die is not yet a
-locked goal of the derivative.
+``make l4a-check-layout`` fails if the die differs. The derivative's locked
+limits hold its die area as a goal of 2,596,000 to 2,616,000 um2.
 
 Floorplan
 ~~~~~~~~~
