@@ -385,6 +385,14 @@ and the GDS in its dates.
      - 67,561,239, 67,561,238, 67,561,239
      - ``bcf321ab...``, ``bb210f7f...``, ``9ee68af1...``
 
+CI
+--
+
+CI ran ``.ci/run`` on a clean clone of commit 001ed05 with an empty home folder, alone on the
+machine after run 31: 29 steps passed, 0 failed, in 910 s (15.2 minutes), within its aim of
+20. The derivative's proofs took 90 s of it and its view check 2 s. The README gives each
+step's time.
+
 Mission targets
 ---------------
 
