@@ -355,7 +355,8 @@ the instruction is IDCODE.
      - 32
    * - 1000
      - MBIST_START
-     - start request: Update-DR with 1 requests a BIST start
+     - start request: Update-DR with 1 requests a BIST start, taken at the
+       falling edge of ``tck`` in Update-DR
      - 1
    * - 1001
      - MBIST_RESULT
@@ -426,7 +427,9 @@ Meetings on one address or resource
    * - W1C of a sticky bit and its setting event in one cycle
      - the bit stays set
    * - TAP start during core reset
-     - dropped; ``BIST_STATUS`` reads zero after the reset
+     - dropped, whatever the ``tck`` rate: an Update-DR whose falling edge lies
+       inside the reset, and a start that had not reached the core when the
+       reset was asserted. ``BIST_STATUS`` reads zero after the reset
 
 Changes from release 1.0
 ------------------------

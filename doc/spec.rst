@@ -38,7 +38,11 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Every crossing goes through
 ``ft_sync`` (two flops) or a handshake whose data is held stable while its
-request is synchronized.
+request is synchronized, with one exception. The core's synchronized reset
+clears the TAP's two BIST start flops directly, because a core reset can be
+shorter than a TCK period and would not cross a synchronizer. Its release is
+not synchronized to ``tck``, and the flops hold 0 then, so a start updated at
+that moment is either taken or dropped.
 
 Each reset is asserted asynchronously. ``rst_core_n`` and ``rst_fabric_n`` are
 released through ``ft_reset_sync`` in their own domain. ``trst_n`` resets the
@@ -62,6 +66,8 @@ What a reset of one domain alone does:
        asserted. SRAM contents are not changed by the reset. An AHB transfer
        while the core is in reset gets an ERROR response, and a transfer that the
        core had not answered when its reset was asserted also ends with ERROR.
+       A TAP BIST start is dropped if its Update-DR falls inside the reset or
+       if it has not reached the core when the reset is asserted.
    * - ``rst_fabric_n``
      - The AHB slave returns to idle with ``ahb_hreadyout`` high and
        ``ahb_hresp`` OKAY, and ignores transfers while the reset is asserted.
@@ -526,7 +532,9 @@ flop, and every macro input comes straight from a flop. The phasor read leaves
 about 1.0 ns of the 8.333 ns period after the 5% derate, 0.25 ns uncertainty and
 setup, so the macros' clock pins are tapped from the tree about 0.5 ns ahead of
 the registers. That also pays for the SRAM input hold, which needs about two
-delay cells at every data input.
+delay cells at every data input. ``A_BIST_CLK`` shares each macro's tap with
+``A_CLK``: the macro clocks its array from it in BIST, while the kit's timing
+model has the read arc from ``A_CLK`` only.
 
 Outline
 ~~~~~~~

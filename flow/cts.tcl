@@ -20,17 +20,25 @@ proc note {text} {
 
 # MACRO CLOCK PINS
 # The SRAM clock pins leave the net before the tree is built, so that the tree balances the
-# registers alone; each pin is tapped from an earlier point of the tree afterwards.
+# registers alone; each pin is tapped from an earlier point of the tree afterwards. The BIST
+# clock pin goes with the functional one: the macro clocks its array from it in BIST, while
+# its Liberty times every read from the functional pin.
 set macro_pins {}
+set macro_bist_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $macro_clock_pin]
-    lassign [clock_root $iterm] clock
-    if {$clock ne $macro_clock} {
-        error "[$inst getName]/$macro_clock_pin is clocked by '$clock', not $macro_clock"
+    set bist_iterm [$inst findITerm $macro_bist_clock_pin]
+    foreach pin [list $iterm $bist_iterm] {
+        lassign [clock_root $pin] clock
+        if {$clock ne $macro_clock} {
+            error "[$inst getName]/[[$pin getMTerm] getName] is clocked by '$clock', not $macro_clock"
+        }
     }
     $iterm disconnect
+    $bist_iterm disconnect
     lappend macro_pins $iterm
+    dict set macro_bist_pins $iterm $bist_iterm
 }
 
 # TREES
@@ -165,6 +173,7 @@ foreach iterm $macro_pins {
     $tap_net setSigType CLOCK
     [$buffer findITerm X] connect $tap_net
     $iterm connect $tap_net
+    [dict get $macro_bist_pins $iterm] connect $tap_net
     set candidate [choose_tap [location $iterm] $macro_tap_allowance]
     hang_tap $buffer $candidate
     dict set taps $iterm [list $buffer $candidate]
@@ -230,7 +239,20 @@ foreach iterm [dict keys $taps] {
 }
 note [format "mean register latency of %s: %.3f ns slow, %.3f ns fast" $macro_clock $register_slow $register_fast]
 note [format "macro clock lead %.2f ns at slow, worst offset from it %.3f ns" $macro_clock_lead $worst_offset]
+
+# The BIST clock pin shares the tap net, so its arrival must equal the functional pin's.
+set worst_bist_offset 0.0
+dict for {iterm bist_iterm} $macro_bist_pins {
+    set inst_name [[$iterm getInst] getName]
+    set functional [slow_arrival [get_pins "$inst_name/$macro_clock_pin"]]
+    set bist [slow_arrival [get_pins "$inst_name/$macro_bist_clock_pin"]]
+    set worst_bist_offset [expr {max($worst_bist_offset, abs($bist - $functional))}]
+}
+note [format "%s against %s at slow, worst difference %.4f ns" $macro_bist_clock_pin $macro_clock_pin $worst_bist_offset]
 close $report
+if {$worst_bist_offset > $macro_bist_clock_limit} {
+    error "a macro's $macro_bist_clock_pin arrives [format %.4f $worst_bist_offset] ns away from its $macro_clock_pin"
+}
 
 set timing $build/reports/cts_timing.rpt
 report_clock_latency -digits 3 > $timing

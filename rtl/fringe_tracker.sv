@@ -57,20 +57,23 @@ module fringe_tracker #(
 
     // RESETS
     logic rst_core_sync_n;
+    logic rst_core_tap_n;                  // the core reset as the TAP's BIST start sees it
     logic rst_fabric_sync_n;
 
     ft_reset_sync u_reset_core (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_core_sync_n)
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (rst_core_sync_n),
+        .rst_sync_n (rst_core_tap_n)
     );
 
     ft_reset_sync u_reset_fabric (
-        .clk       (clk_fabric),
-        .rst_in_n  (rst_fabric_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_fabric_sync_n)
+        .clk        (clk_fabric),
+        .rst_in_n   (rst_fabric_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (rst_fabric_sync_n),
+        .rst_sync_n ()
     );
 
     // CONFIGURATION AND EVENTS
@@ -502,6 +505,7 @@ module fringe_tracker #(
         .bsr_shift     (bsr_shift),
         .bsr_update    (bsr_update),
         .bsr_tdo       (bsr_tdo),
+        .core_rst_n    (rst_core_tap_n),
         .tap_start_req (tap_start_req),
         .tap_start_ack (tap_start_ack),
         .bist_status   (bist_status)

@@ -209,12 +209,14 @@ module ft_host_cdc (
     end
 
     // FABRIC REQUEST REGISTERS
-    // No reset, so a fabric reset leaves a request that the core is taking intact.
+    // No reset, so a fabric reset leaves a request that the core is taking intact. Their
+    // gate stays closed during the reset, where HREADYOUT is high and a presented transfer
+    // would otherwise load its address under a request that the core can still take.
     logic fabric_bank_clk;
     logic fabric_bank_enable;
 
     assign fabric_capture     = (fabric_state == FABRIC_DATA);
-    assign fabric_bank_enable = transfer_taken || fabric_capture;
+    assign fabric_bank_enable = rst_fabric_n && (transfer_taken || fabric_capture);
 
     ft_clock_gate u_fabric_bank_gate (
         .clk       (clk_fabric),

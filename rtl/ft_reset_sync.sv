@@ -3,7 +3,8 @@ module ft_reset_sync (
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
-    output logic rst_out_n
+    output logic rst_out_n,
+    output logic rst_sync_n
 );
 
     logic stage1;
@@ -21,5 +22,8 @@ module ft_reset_sync (
 
     // Test mode hands the pin straight to the domain, so scan controls every reset.
     assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+    // Without the bypass, for logic of another clock that only needs to see the reset.
+    assign rst_sync_n = stage2;
 
 endmodule

@@ -83,6 +83,8 @@ module ft_stream_in (
 
     // A dump end ends a resynchronization, and an order error on a word that carries
     // dump_end counts as its own resynchronization, so the next word is position 0.
+    // RUN low holds the resynchronization whether or not words arrive, so a RUN toggle
+    // on an idle stream still discards the frame in progress.
     assign restart = input_valid && cfg_run && !bist_done && dump_end && (resync || !order_match);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -92,7 +94,7 @@ module ft_stream_in (
             expected_baseline <= 4'd0;
             expected_channel  <= 6'd0;
             dump              <= 7'd0;
-        end else if (bist_done || (input_valid && !cfg_run)) begin
+        end else if (bist_done || !cfg_run) begin
             resync <= 1'b1;
         end else if (restart) begin
             resync            <= 1'b0;

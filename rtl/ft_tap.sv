@@ -15,6 +15,7 @@ module ft_tap (
     input  logic        bsr_tdo,
 
     // BIST
+    input  logic        core_rst_n,
     output logic        tap_start_req,
     input  logic        tap_start_ack,
     input  logic [19:0] bist_status
@@ -216,7 +217,10 @@ module ft_tap (
     // waiting for it is dropped.
     logic ack_sync;
     logic start_pending;
+    logic start_update;
     logic release_wait;
+    logic raise_request;
+    logic drop_pending;
 
     ft_sync #(
         .WIDTH       (1),
@@ -228,17 +232,42 @@ module ft_tap (
         .sync_out (ack_sync)
     );
 
+    // A core reset can be shorter than a TCK period, too short for the acknowledge to
+    // cross. It therefore clears the start directly: the start is taken at the falling
+    // edge in Update-DR, where IEEE 1149.1 updates, and one updated inside the reset or
+    // still pending when it is asserted is dropped.
+    logic update_clear_n;
+    logic pending_clear_n;
+
+    assign update_clear_n  = falling_reset_n && core_rst_n;
+    assign pending_clear_n = trst_n && core_rst_n;
+
+    always_ff @(negedge tck or negedge update_clear_n) begin
+        if (!update_clear_n)
+            start_update <= 1'b0;
+        else
+            start_update <= (state == UPDATE_DR) && select_start && data_shift[0];
+    end
+
+    assign raise_request = !tap_start_req && !release_wait && !ack_sync && start_pending;
+    assign drop_pending  = !tap_start_req && !release_wait && ack_sync;
+
+    always_ff @(posedge tck or negedge pending_clear_n) begin
+        if (!pending_clear_n)
+            start_pending <= 1'b0;
+        else if (raise_request || drop_pending)
+            start_pending <= 1'b0;
+        else if (start_update)
+            start_pending <= 1'b1;
+        else if (state == TEST_LOGIC_RESET)
+            start_pending <= 1'b0;
+    end
+
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             tap_start_req <= 1'b0;
-            start_pending <= 1'b0;
             release_wait  <= 1'b0;
         end else begin
-            if (state == UPDATE_DR && select_start && data_shift[0])
-                start_pending <= 1'b1;
-            else if (state == TEST_LOGIC_RESET)
-                start_pending <= 1'b0;
-
             if (tap_start_req) begin
                 if (ack_sync) begin
                     tap_start_req <= 1'b0;
@@ -247,11 +276,8 @@ module ft_tap (
             end else if (release_wait) begin
                 if (!ack_sync)
                     release_wait <= 1'b0;
-            end else if (ack_sync) begin
-                start_pending <= 1'b0;
-            end else if (start_pending) begin
+            end else if (raise_request) begin
                 tap_start_req <= 1'b1;
-                start_pending <= 1'b0;
             end
         end
     end

@@ -95,6 +95,11 @@ from = ["u_tap.tap_start_req", "u_mbist.tap_start_ack"]
 reason = "levels of the four-phase BIST start handshake between the TAP and the core"
 
 [[crossing]]
+scheme = "other"
+from = ["u_reset_core.stage2"]
+reason = "the core's synchronized reset clears the TAP's BIST start flops directly, because a core reset can be shorter than a TCK period; its release is not synchronized to TCK, and the flops then hold 0, so a start updated at that moment is either taken or dropped"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.fail", "u_mbist.pass", "u_mbist.done", "u_mbist.bist_busy", "u_mbist.tap_refused"]
 reason = "BIST result bits, each through a two-flop ft_sync; they change together at one core edge, seldom, and the TAP takes a word only when two successive samples agree"
@@ -102,7 +107,7 @@ reason = "BIST result bits, each through a two-flop ft_sync; they change togethe
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_cdc.fabric_addr", "u_host_cdc.fabric_write", "u_host_cdc.fabric_wdata"]
-reason = "request words held while the request is high; the core takes them on the synchronized request"
+reason = "request words held from the address phase until the core has released the request, and frozen while the fabric side is in reset, so also while the core still sees a request that the reset cut; the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

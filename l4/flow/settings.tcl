@@ -123,6 +123,8 @@ set clock_tree_root_buffer sg13g2_buf_8
 # phasor read (6.45 ns at slow) and takes most of the SRAM input hold (up to 1.1 ns at slow).
 set macro_clock clk_core
 set macro_clock_pin A_CLK
+set macro_bist_clock_pin A_BIST_CLK
+set macro_bist_clock_limit 0.01    ;# BIST clock pin against the functional one, ns
 set macro_clock_lead 0.5
 set macro_clock_buffer sg13g2_buf_16
 set macro_tap_reach 700.0
