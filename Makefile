@@ -40,10 +40,10 @@ help:
 	@echo "make bench-sim        the bench's runs in the four-state simulator"
 	@echo "make ci               every check that CI runs, counted"
 	@echo "make signoff          signoff-releases, then signoff-l4a"
-	@echo "make signoff-releases 1.0.1, 1.1.1 and 1.0.1-L4 in turn: GDS, views, own checks, whole and release runs"
-	@echo "make signoff-l4a      1.0-L4A: GDS, views, own checks, whole and release runs"
-	@echo "make signoff-1.0      GDS, views, own checks and the whole sign-off run of 1.0.1"
-	@echo "make release-run      RELEASE=1.0.1, 1.1.1, 1.0.1-L4 or 1.0-L4A: its run at the release bars"
+	@echo "make signoff-releases 1.0.2, 1.1.2 and 1.0.2-L4 in turn: GDS, views, own checks, whole and release runs"
+	@echo "make signoff-l4a      1.0.1-L4A: GDS, views, own checks, whole and release runs"
+	@echo "make signoff-1.0      GDS, views, own checks and the whole sign-off run of 1.0.2"
+	@echo "make release-run      RELEASE=1.0.2, 1.1.2, 1.0.2-L4 or 1.0.1-L4A: its run at the release bars"
 	@echo "make check-release-sources  each release's sources against the commit its views name"
 	@echo "make release-verdicts the verdict of each whole and release run in build/signoff/"
 	@echo "make final-timing     final timing of each mode at slow and fast, with the shift mode of 1.0"
@@ -621,16 +621,16 @@ bench-sim:
 # SIGN-OFF
 # Everything from a clean checkout to the filled GDS and the views, the project's own checks, the
 # whole sign-off run and the release run of each configuration, one sign-off at a time, in two
-# parts that a session can run one after the other. make signoff-releases takes 1.0.1, then the
-# ECO's 1.1.1 (eco/eco.mk), then the four-lane grade's 1.0.1-L4 (l4/l4.mk): each is its layout
-# as released with the shift mode, final timing and views of the constraint revision (revision/).
-# make signoff-l4a takes the area-recovered grade's 1.0-L4A (l4a/l4a.mk). make signoff runs both.
+# parts that a session can run one after the other. make signoff-releases takes 1.0.2, then the
+# ECO's 1.1.2 (eco/eco.mk), then the four-lane grade's 1.0.2-L4 (l4/l4.mk): each with the shift
+# mode, final timing and views of the constraint revision (revision/). make signoff-l4a takes the
+# area-recovered grade's 1.0.1-L4A (l4a/l4a.mk). make signoff runs both.
 # The whole runs' failures are the open items in signoff/pending; a release run allows nothing
 # open, so it fails while any item is. SIGNOFF_ARGS passes options to the whole runs, such as
 # --record. Each run writes into its own folder of build/signoff/, and each part ends with the
 # verdicts of its runs.
-RELEASE_RUNS := 1.0.1:$(SIGNOFF_CONFIG):full 1.1.1:signoff/$(TOP)_eco1.toml:eco1 1.0.1-L4:signoff/$(TOP)_l4.toml:l4 \
-	1.0-L4A:signoff/$(TOP)_l4a.toml:l4a
+RELEASE_RUNS := 1.0.2:$(SIGNOFF_CONFIG):full 1.1.2:signoff/$(TOP)_eco1.toml:eco1 1.0.2-L4:signoff/$(TOP)_l4.toml:l4 \
+	1.0.1-L4A:signoff/$(TOP)_l4a.toml:l4a
 
 .PHONY: signoff signoff-releases signoff-l4a signoff-1.0
 signoff:
@@ -643,24 +643,24 @@ signoff-releases: gds views
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory check-release-sources || status=1; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.0.1 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0.2 || status=1; \
 	$(MAKE) --no-print-directory revision-views-1.1 eco-register-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.1.1 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.1.2 || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_ONLY_STEPS) || status=1; \
 	$(MAKE) --no-print-directory revision-views-L4 l4-register-clocks revision-final-timing-L4 || status=1; \
 	$(MAKE) --no-print-directory l4-signoff || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.0.1-L4 || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0.2-L4 || status=1; \
 	echo "make signoff-releases: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS and views of 1.0"; \
-	$(MAKE) --no-print-directory release-verdicts RELEASE_WANT='1.0.1 1.1.1 1.0.1-L4'; \
+	$(MAKE) --no-print-directory release-verdicts RELEASE_WANT='1.0.2 1.1.2 1.0.2-L4'; \
 	exit $$status
 
 signoff-l4a:
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory l4a-signoff || status=1; \
-	$(MAKE) --no-print-directory release-run RELEASE=1.0-L4A || status=1; \
+	$(MAKE) --no-print-directory release-run RELEASE=1.0.1-L4A || status=1; \
 	echo "make signoff-l4a: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	$(MAKE) --no-print-directory release-verdicts RELEASE_WANT=1.0-L4A; \
+	$(MAKE) --no-print-directory release-verdicts RELEASE_WANT=1.0.1-L4A; \
 	exit $$status
 
 # Each release's sources against the commit that its views name (releases/releases.mk).
@@ -677,17 +677,17 @@ signoff-1.0: gds views revision-views-1.0
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	exit $$status
 
-# $(RELEASE) is 1.0.1, 1.1.1, 1.0.1-L4 or 1.0-L4A: its configuration's run at the release bars,
+# $(RELEASE) is 1.0.2, 1.1.2, 1.0.2-L4 or 1.0.1-L4A: its configuration's run at the release bars,
 # into build/signoff/release-NAME.
 .PHONY: release-run release-verdicts
 release-run:
 	@entry=$$(printf '%s\n' $(RELEASE_RUNS) | grep "^$(RELEASE):"); \
-	test -n "$$entry" || { echo "release-run: RELEASE is one of 1.0.1, 1.1.1, 1.0.1-L4, 1.0-L4A"; exit 1; }; \
+	test -n "$$entry" || { echo "release-run: RELEASE is one of 1.0.2, 1.1.2, 1.0.2-L4, 1.0.1-L4A"; exit 1; }; \
 	config=$$(echo $$entry | cut -d: -f2); name=$$(echo $$entry | cut -d: -f3); \
 	$(SIGNOFF) run $$config --release --out build/signoff/release-$$name
 
 # The verdict of each whole run and release run, by release (RELEASE_WANT, or all of them).
-RELEASE_WANT ?= 1.0.1 1.1.1 1.0.1-L4 1.0-L4A
+RELEASE_WANT ?= 1.0.2 1.1.2 1.0.2-L4 1.0.1-L4A
 release-verdicts:
 	@for entry in $(RELEASE_RUNS); do \
 		release=$$(echo $$entry | cut -d: -f1); name=$$(echo $$entry | cut -d: -f3); \

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS OF THE AREA-RECOVERED GRADE
 # The grade's views script runs in the derivative's tree on its final database. The shift SDC
-# view and the shift Liberty model come from the revised constraints, as in release 1.0.1-L4, and
+# view and the shift Liberty model come from the revised constraints, as in release 1.0.2-L4, and
 # every view is written in one make, so all of them carry one header.
 
 L4A_VIEWS       := $(L4A_FLOW)/views
@@ -13,7 +13,7 @@ L4A_VIEW_INPUTS := $(CONSTRAINTS) l4/constraints/model_func.sdc $(L4A_SHIFT) rev
 	$(L4A_ROOT)/flow/views.tcl $(L4A_ROOT)/flow/common.tcl $(L4A_ROOT)/flow/settings.tcl
 
 # VIEW COMMIT
-# L4A_VIEW_COMMIT, the views' header, is the commit pinned for 1.0-L4A in releases/sources.toml
+# L4A_VIEW_COMMIT, the views' header, is the commit pinned for 1.0.1-L4A in releases/sources.toml
 # (releases/releases.mk).
 
 # VIEW RULES

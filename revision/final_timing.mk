@@ -1,10 +1,10 @@
-# FINAL TIMING OF RELEASES 1.0.1, 1.1.1 AND 1.0.1-L4
-# Each mode at slow and fast on the layout as released, as make final-timing times it, but with
+# FINAL TIMING OF RELEASES 1.0.2, 1.1.2 AND 1.0.2-L4
+# Each mode at slow and fast on the final layout, as make final-timing times it, but with
 # the revision's shift mode: flow/final_timing.tcl runs in a tree of links whose constraints/
 # holds the project's files with shift.sdc taken from the revision. The reports go to
-# build/revision/NAME/reports/. The withdrawn shift modes of 1.0, 1.1 and 1.0-L4 are then read
-# only by make final-timing, eco-final-timing and l4-final-timing, which time a release as it
-# was first released, and make signoff runs these targets instead.
+# build/revision/NAME/reports/. The withdrawn shift modes of constraints/ and l4/constraints/
+# are then read only by make final-timing, eco-final-timing and l4-final-timing, and make signoff
+# runs these targets instead.
 
 # $(call revision_timing_tree,FOLDER,FLOW_SCRIPTS)
 define revision_timing_tree
@@ -45,6 +45,6 @@ revision-final-timing-L4: l4-eco
 	+$(MAKE) --no-print-directory revision-final-timing-files REVISION_WANT='$(call revision_timing_reports,l4)'
 revision-final-timing-files: $(REVISION_WANT)
 
-# The sign-off steps of 1.1.1 and 1.0.1-L4 take these reports in place of the withdrawn mode's.
+# The sign-off steps of 1.1.2 and 1.0.2-L4 take these reports in place of the withdrawn mode's.
 ECO_CHECKS := $(patsubst eco-final-timing,revision-final-timing-1.1,$(ECO_CHECKS))
 L4_CHECKS  := $(filter-out final-timing,$(L4_CHECKS))

@@ -1,10 +1,10 @@
-# CONSTRAINT REVISION: RELEASES 1.0.1, 1.1.1 AND 1.0.1-L4
-# The layouts of 1.0, 1.1 and 1.0-L4 as released, with one shift mode for all three
-# (revision/shift.sdc) and the grade's shift Liberty model from revised constraints
-# (revision/model_shift.sdc). Nothing of constraints/, flow/, eco/ or l4/ is edited, so every
-# other view keeps its released file and checksum. The revised views are written from each
-# configuration's final database into build/revision/NAME/views/, which sign-off compares with
-# the committed ones; make revision-refresh-views copies them into views/.
+# SHIFT MODE REVISION: RELEASES 1.0.2, 1.1.2 AND 1.0.2-L4
+# One shift mode for the three layouts (revision/shift.sdc) and the grade's shift Liberty model
+# from revised constraints (revision/model_shift.sdc), in place of the withdrawn shift modes of
+# constraints/ and l4/constraints/, which the layout stages still take in their checksums. The
+# revised views are written from each configuration's final database into
+# build/revision/NAME/views/, which sign-off compares with the committed ones; make
+# revision-refresh-views copies them into views/.
 #
 # The check of registers by clock (scripts/register_clocks.tcl) counts each layout's registers by
 # clock in func, mbist and shift at the slow and the fast corner, in the open timer that sign-off
@@ -53,8 +53,8 @@ define revision_stage
 endef
 
 # VIEWS
-# 1.0.1 and 1.1.1: the shift SDC view, from 1.0's views script in the project's tree (through
-# revision/shift_view.tcl). 1.0.1-L4: the shift SDC view and the shift Liberty model of each
+# 1.0.2 and 1.1.2: the shift SDC view, from 1.0's views script in the project's tree (through
+# revision/shift_view.tcl). 1.0.2-L4: the shift SDC view and the shift Liberty model of each
 # corner, from the grade's views script in the grade's tree. Each session reads the final
 # database through a folder of links, so that the released views in the build stay as built.
 REVISION_VIEWS_1.0 := $(REVISION_BUILD)/1.0/views
@@ -104,7 +104,7 @@ revision-views-L4: l4-views
 	+$(MAKE) --no-print-directory revision-view-files REVISION_WANT='$(REVISION_FILES_L4)'
 revision-view-files: $(REVISION_WANT)
 
-# The committed views: views/ for 1.0.1, views/eco1/ for 1.1.1 and views/l4/ for 1.0.1-L4.
+# The committed views: views/ for 1.0.2, views/eco1/ for 1.1.2 and views/l4/ for 1.0.2-L4.
 .PHONY: revision-refresh-views revision-view-sums
 revision-refresh-views: revision-views
 	cp $(REVISION_FILES_1.0) views/
@@ -124,7 +124,7 @@ revision-view-sums:
 
 # REGISTERS BY CLOCK
 # REGISTER_CLOCKS_SHIFT names the shift mode that the check reads: the revision's by default;
-# constraints/shift.sdc gives the shift mode of 1.0, 1.1 and 1.0-L4 as released.
+# constraints/shift.sdc gives the withdrawn shift mode.
 REGISTER_CLOCKS_SHIFT ?= $(REVISION_SHIFT)
 REGISTER_CLOCKS_MODES := func mbist shift
 REGISTER_CLOCKS_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_GATE_CELLS='sg13g2_slgcp_*' \
@@ -172,7 +172,7 @@ CI_STEPS += register-clocks-placed l4-register-clocks-placed
 
 # SCAN FLUSH WITH THE FUNCTIONAL INPUTS HELD AT 0
 # The flush of every chain on the final netlist of 1.0 and of the grade, with every functional
-# input at 0, the values that the shift mode of 1.0, 1.1 and 1.0-L4 gave them. It tells a
+# input at 0, the values that the withdrawn shift mode gave them. It tells a
 # constraint fault from a scan fault: the 15 registers behind the three clock gates that the
 # sign-off timer read as closed sit on the fabric's chain, which the flush passes only if each of
 # its flops shifts at every clock.
