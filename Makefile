@@ -605,12 +605,20 @@ bench-sim:
 	@mkdir -p build/bench-sim
 	@python3 -c 'import json, tomllib; \
 		print("\n".join("main " + args for args in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"])); \
-		print("\n".join("inside " + args for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] for args in bench["plusargs"]))' \
+		benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"]; \
+		print("\n".join("inside " + args for bench in benches if bench["top"] == "fringe_tracker_tb" for args in bench["plusargs"])); \
+		print("\n".join(bench["top"] + ":" + ",".join(bench["files"]) + " " + args \
+			for bench in benches if bench["top"] != "fringe_tracker_tb" for args in bench["plusargs"]))' \
 		> build/bench-sim/runs.txt
 	@failed=0; while read -r set args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-		extra=$$([ "$$set" = inside ] && echo "$(INSIDE_FILES)"); \
-		timeout 600 $(call sim_run,fringe_tracker_tb,+incdir+tb -f tests/gate/models.f $(RTL_FILES) $$extra $(BENCH_FILES),$$args +period_ns=8.333) \
+		top=fringe_tracker_tb; files="$(BENCH_FILES)"; extra=""; \
+		case "$$set" in \
+			main) ;; \
+			inside) extra="$(INSIDE_FILES)" ;; \
+			*) top=$${set%%:*}; files=$$(echo "$${set#*:}" | tr ',' ' '); name="$$top-$$name" ;; \
+		esac; \
+		timeout 600 $(call sim_run,$$top,+incdir+tb -f tests/gate/models.f $(RTL_FILES) $$extra $$files,$$args +period_ns=8.333) \
 			> build/bench-sim/$$name.log 2>&1; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/bench-sim/$$name.log | tail -n 1); \
 		echo "$$args: $${verdict:-no verdict}"; \

@@ -67,6 +67,15 @@ inc = ["tb"]
 defines = ["FT_TB_INSIDE"]
 plusargs = ["+test=resets_inside", "+test=mbist_fault"]
 
+# DIRECTED RESET BENCH
+# Three rules at a RUN toggle on an idle stream, a fabric reset that cuts a write and a TAP start
+# inside a short core reset, each checked at the ports by a bench of its own.
+
+[[extra_bench]]
+top = "fringe_tracker_reset_tb"
+files = ["tb/fringe_tracker_reset_tb.sv"]
+plusargs = ["+test=run_toggle_idle", "+test=fabric_reset_cut_write", "+test=tap_start_in_core_reset"]
+
 # SCAN
 
 [[inserted]]
