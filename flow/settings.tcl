@@ -87,7 +87,9 @@ set setup_slack_target -0.42
 # SPARES
 set spare_prefix spare
 set spare_clock clk_core
-set spare_pitch 150.0
+# One set of spares a group on a 150 um grid came to 2.14% of the cells at placement and 1.97% of
+# the final cell area, which repair and hold cells grow by a tenth after the spares are placed.
+set spare_pitch 140.0
 set spare_reach 150.0               ;# every flop within this of a group, x plus y
 set spare_design_reach 130.0
 set spare_area_share 0.02
