@@ -454,6 +454,28 @@ map are those of 1.0. Two things differ:
 A write that got ERROR in 1.0 still gets ERROR, and a write to any other
 register that got OKAY in 1.0 still gets OKAY.
 
+Releases 1.0.2, 1.1.2, 1.0.2-L4 and 1.0.1-L4A follow the rules of this document
+in three cases where the earlier releases did not. Each reads ``ID`` and
+``CAPS`` as the release that it mends (1.0, 1.1, 1.0-L4 and 1.0-L4A).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - earlier releases
+     - releases 1.0.2, 1.1.2, 1.0.2-L4, 1.0.1-L4A
+   * - ``RUN`` cleared and set while the stream is idle
+     - no resynchronization: the next word is checked as position 0, which
+       can set ``ORDER_ERROR``, and a frame in progress goes on
+     - resynchronization as on any rise of ``RUN``; the frame in progress is
+       discarded
+   * - transfer presented while ``rst_fabric_n`` cuts a taken write
+     - the cut write could land at the presented transfer's address
+     - the cut write lands at its own address or not at all
+   * - TAP start whose Update-DR falls inside a short core reset
+     - a BIST could run and overwrite the tables
+     - dropped
+
 Four-lane grade
 ---------------
 
