@@ -87,6 +87,44 @@ set sinks {
     rdata0 D eco_rdata0_next
 }
 
+# FANOUT
+# A register whose net would pass the cells' fanout limit with the new inputs drives them
+# through a spare buffer of its own, which the gates then read in its place.
+set eco_max_fanout 8
+set new_loads {}
+foreach {name master inputs} $gates {
+    foreach {pin source} $inputs {
+        dict incr new_loads $source
+    }
+}
+set buffered {}
+set moved_loads {}
+dict for {source count} $new_loads {
+    if {![dict exists $register $source]} continue
+    set loads 0
+    foreach iterm [[dict get $signal $source] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads + $count > $eco_max_fanout} {
+        lappend buffered $source
+    }
+}
+set copies {}
+foreach source $buffered {
+    lappend copies ${source}_copy buf_2 [list A $source]
+}
+set renamed {}
+foreach {name master inputs} $gates {
+    set read_inputs {}
+    foreach {pin source} $inputs {
+        lappend read_inputs $pin [expr {$source in $buffered ? "${source}_copy" : $source}]
+    }
+    lappend renamed $name $master $read_inputs
+}
+set gates [concat $copies $renamed]
+
 # SPARES
 # Unused spare gates are those whose inputs all lie on the spare tie nets.
 proc center {inst} {
@@ -306,6 +344,32 @@ foreach {key pin net_name} $sinks {
     $inst setDoNotTouch $kept
 }
 
+# A register whose net was at the limit before the change, so that the buffer alone passes it,
+# hands the loads nearest the buffer over to it.
+foreach source $buffered {
+    set net [dict get $signal $source]
+    set buffer [dict get $chosen ${source}_copy]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+            lappend loads [list [distance [center [$iterm getInst]] [center $buffer]] $iterm]
+        }
+    }
+    set excess [expr {[llength $loads] + 1 - $eco_max_fanout}]
+    if {$excess <= 0} continue
+    foreach entry [lrange [lsort -integer -index 0 $loads] 0 [expr {$excess - 1}]] {
+        set iterm [lindex $entry 1]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect [net_of ${source}_copy]
+        $inst setDoNotTouch $kept
+        lappend moved_loads "[$inst getName]/[[$iterm getMTerm] getName] from $source to ${source}_copy"
+    }
+    touch $net
+}
+
 # WIRES
 # Each touched net loses its wire and is routed again. A tie net left with no load keeps its
 # tie cell alone, as the spare gates' outputs stand unconnected. The router would move other
@@ -405,7 +469,10 @@ check_grid
 check_macros
 
 set report [open $build/reports/eco_change.rpt w]
-puts $report "spares used: [llength $used_report]"
+puts $report "spares used: [dict size $chosen]"
+foreach line $moved_loads {
+    puts $report "load moved: $line"
+}
 puts $report [join $used_report \n]
 puts $report "nets held: [dict size $held], left free over spare pins: [llength $freed] ([join $freed {, }])"
 puts $report "nets changed: [llength $rerouted]"
