@@ -11,10 +11,10 @@ These notes give what the chip needs to place, connect, time and test the block.
 
 The block is not signed off. Its whole sign-off ends open on TopMetal2 density alone, which the
 chip has to meet (see `TopMetal2 density`_). Every figure below names the run of the run table
-(*Runs*) that made it. The tables come from the closed layout of run 11 (11h), its routed
-database and its whole sign-off, and are generated. After a later run they are renewed with ``make notes-tables NOTES_RUN=N``, which
-reads the routed database, the flow's reports and the sign-off folder as they stand and never
-starts the flow.
+(*Runs*) that made it. The tables are generated from run 37, the layout of release 1.0.2, with
+its routed database and its whole sign-off. After a later run they are renewed with ``make
+notes-tables NOTES_RUN=N``, which reads the routed database, the flow's reports and the sign-off
+folder as they stand and never starts the flow.
 
 Outline and keep-out
 --------------------
@@ -41,7 +41,14 @@ The 204 signal pins sit on three edges, each facing its neighbour: the stream, `
 ``rst_fabric_n``, the TAP, the boundary register control and the test pins on the south. The
 north edge has none. West and east pins are on Metal3 and south pins on Metal2, each a
 0.2 um wide shape that touches the die's edge. The supply pins are TopMetal1 rectangles inside
-the outline (see `Supply`_). The tables below give every pin shape of run 11's ``final.def``.
+the outline (see `Supply`_). The tables below give every pin shape of run 37's ``final.def``.
+
+The chip must take the pin positions from the LEF of release 1.0.2 (``views/fringe_tracker.lef``).
+The floorplan places the signal pins along their edges by the netlist, and the mended netlist
+moved them. Edges, layers and pin counts are those of releases 1.0 and 1.1, but 197 of the 204
+signal pins lie elsewhere along their edge. The west pins now span y = 333.060 to 986.580 um and
+the east pins y = 705.180 to 1,063.860 um. A chip laid out for 1.0 or 1.1 must
+therefore reroute to the signal pins. The supply pins have not moved.
 
 .. include:: tables/pins.rst
 
@@ -58,10 +65,10 @@ sources.
 
 The IR-drop limit is 2% of the supply at 1.25 times the sustained workload's power, which is
 1.6% (19.2 mV of 1.2 V) at the workload's own power, since static drop scales with current.
-That 2% is shared between the block's grid and the chip's. On run 11 the block's static drop
-from the twelve pins is 0.59% on VDD (7.08 mV) and 0.46% on VSS (5.56 mV) at 73.4 mW, the power
-of the sustained workload (see `Power`_). At 1.25 times that power the block takes 0.74% on VDD
-and 0.58% on VSS, so the chip's straps, vias and bumps may add at most 1.26% on VDD and 1.42%
+That 2% is shared between the block's grid and the chip's. On run 37 the block's static drop
+from the twelve pins is 0.71% on VDD (8.51 mV) and 0.43% on VSS (5.19 mV) at 73.6 mW, the power
+of the sustained workload (see `Power`_). At 1.25 times that power the block takes 0.89% on VDD
+and 0.54% on VSS, so the chip's straps, vias and bumps may add at most 1.11% on VDD and 1.46%
 on VSS.
 
 Port budgets and slack
@@ -105,12 +112,12 @@ nothing added outside.
      - all
 
 In ``shift`` the tester holds the stream, correction and AHB inputs still, and their outputs
-keep only a bound of half a shift period. Since releases 1.0.1, 1.1.1 and 1.0.1-L4 the inputs are
-held by a bound, not by a constant (see `Shift constraints`_). Outside ``shift`` the chip holds
-``scan_in`` low and ``scan_en`` and ``test_mode`` at 0, and nothing reads ``scan_out``.
+keep only a bound of half a shift period. The inputs are held by a bound, not by a constant (see
+`Shift constraints`_). Outside ``shift`` the chip holds ``scan_in`` low and ``scan_en`` and
+``test_mode`` at 0, and nothing reads ``scan_out``.
 
 The table below gives the block's worst slack at each group of ports when the chip takes its
-whole budget, from the whole sign-off of run 11 in each mode at its three corners. The setup
+whole budget, from the whole sign-off of run 37 in each mode at its three corners. The setup
 columns include the recovery of ``trst_n`` and the maximum-delay bounds, and the hold columns
 the removal of ``trst_n``. The last rows are the block's worst path of any kind, for
 comparison. Sign-off's path reports (``setup.rpt``, ``hold.rpt``) list only the five worst paths
@@ -120,7 +127,7 @@ An input's figure is therefore the worst of the endpoints whose worst path start
 
 .. include:: tables/port_slack.rst
 
-On run 11 the tightest port is ``m_axis_tready`` at the slow corner, with 1.284 ns left after
+On run 37 the tightest port is ``m_axis_tready`` at the slow corner, with 1.283 ns left after
 its 4.2 ns budget. ``mbist`` has the same constraints as ``func`` and gives the same figures.
 
 Clocks
@@ -128,7 +135,7 @@ Clocks
 
 The table below gives the insertion delay of each clock from its pin to the registers and to
 the SRAM macros' clock pins (``A_CLK``), and the skew as the spread between the earliest and the
-latest sink. ``make clock-report`` measures them on run 11's ``final.odb`` with the ``func``
+latest sink. ``make clock-report`` measures them on run 37's ``final.odb`` with the ``func``
 constraints and the clocks propagated, one corner a session (``flow/clock_report.tcl``). The
 5% derates are taken out, so the figures are the trees' own delays. A register on the falling
 edge of ``tck`` is counted from that edge. The registers include the spare flops, which hang on
@@ -138,8 +145,14 @@ edge of ``tck`` is counted from that edge. The registers include the spare flops
 
 The SRAM clock pins are tapped from the tree about 0.5 ns ahead of the registers on purpose. The
 lead pays for the phasor read and most of the SRAM input hold, so the chip must not balance the
-``A_CLK`` arrival against the registers'. On run 11 the mean lead is 0.61 ns at slow and 0.25 ns
+``A_CLK`` arrival against the registers'. On run 37 the mean lead is 0.50 ns at slow and 0.21 ns
 at fast.
+
+Each macro's BIST clock pin ``A_BIST_CLK`` hangs on the same early tap as its ``A_CLK``. The
+macro clocks its array from ``A_BIST_CLK`` in BIST, while its Liberty times every read from
+``A_CLK``, so the two must arrive together. The clock-tree stage fails if they differ by more
+than 10 ps, and on run 37 they arrive within 0.1 ps of each other at slow. The chip must not
+balance either pin against the registers.
 
 The parasitics are the flow's extraction of the routed design with the capacitance scaled by
 1.12 for slow (``final_slow.spef``) and 0.88 for fast (``final_fast.spef``), with the resistance
@@ -165,8 +178,10 @@ directly, and its release is timed against ``tck`` within the TAP budget above.
 At power-up we start the clocks, hold all three resets low for those lengths and release them
 in any order. The slave answers ERROR to a transfer whose address phase comes less than 3
 ``clk_core`` plus 2 ``clk_fabric`` cycles after ``rst_core_n`` rises, and takes a new transfer at
-most 6 ``clk_fabric`` cycles after ``rst_fabric_n`` rises. A BIST start from the TAP while the
-core is in reset is dropped. What a reset of one domain alone does is given in the
+most 6 ``clk_fabric`` cycles after ``rst_fabric_n`` rises. A BIST start from the TAP is dropped
+if its Update-DR falls inside the core reset or if it has not reached the core when that reset
+is asserted. This holds at any ``tck`` rate, because the core's synchronized reset clears the
+TAP's start flops directly. What a reset of one domain alone does is given in the
 specification's section Clocks and resets.
 
 ``test_mode`` must be 0 in functional operation. At 1 it bypasses the reset synchronizers, so
@@ -178,7 +193,7 @@ Scan
 Every flop on ``clk_core`` and ``clk_fabric`` is on one of eight chains, except the spare flops.
 The TAP's flops on ``tck`` are on none. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
 chains are ordered by placement and cut to equal length within each clock, and the table comes
-from the flow's chain report of run 11.
+from the flow's chain report of run 37.
 
 .. include:: tables/scan_chains.rst
 
@@ -186,7 +201,7 @@ To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, keeps ``rst_core_n
 ``rst_fabric_n`` high and ``trst_n`` low, and drives ``clk_core`` and ``clk_fabric`` at 20 MHz
 (50 ns). All eight chains then shift side by side. ``scan_en`` opens every clock gate and
 disables every SRAM macro. The gate-level check (``make scan-flush``) shifts through every
-chain of the final netlist, and on run 11 every chain delivered its pattern after exactly its
+chain of the final netlist, and on run 37 every chain delivered its pattern after exactly its
 length.
 
 The tester takes the order of the flops from the order file ``fringe_tracker.scan_order``, which
@@ -209,7 +224,7 @@ Capture has not been simulated, since the gate-level check only shifts.
 Shift constraints
 -----------------
 
-Releases 1.0.1, 1.1.1 and 1.0.1-L4 share one shift mode (``revision/shift.sdc``). Their shift SDC
+Releases 1.0.2, 1.1.2 and 1.0.2-L4 share one shift mode (``revision/shift.sdc``). Their shift SDC
 views (``views/fringe_tracker_shift.sdc``, ``views/eco1/`` and ``views/l4/``) carry it. It holds:
 
 - ``scan_en`` and ``test_mode`` at 1 by case analysis, and no other constant;
@@ -235,18 +250,17 @@ synthesized gates ``clockgate$_1`` to ``clockgate$_3``) had no clock in shift. T
 should not be used for shift. Hold the inputs with a bound or a false path from the ports, as
 here. If the chip drives them from its own chains while it shifts, give them input delays and
 time them. ``make register-clocks`` counts the registers by clock in each mode, in the timer
-that sign-off uses, and fails on such a register; on the final layouts of 1.0.1, 1.1.1 and
-1.0.1-L4 every register but the TAP's, the spares and the macros has ``clk_core`` or
-``clk_fabric`` in shift (run 26).
+that sign-off uses, and fails on such a register. On the final layout of 1.0.2 every register
+but the TAP's, the spares and the macros has ``clk_core`` or ``clk_fabric`` in shift (run 37).
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is no mode of the block's sign-off. The
 chip times it as follows:
 
-- At the block's pins, from the Liberty views. The model of 1.0 and 1.1 leaves ``scan_en`` and
-  ``test_mode`` free, and the grade's shift model leaves ``scan_en`` free with every functional
-  input unheld. Their arcs are thus the worse of shift and capture. The chip sets ``scan_en`` to 0
-  in its own capture constraints, and the arcs still bound capture. The grade's functional model
-  has no test-mode arc and does not serve for capture.
+- At the block's pins, from the Liberty views. The model of 1.0.2 and 1.1.2 leaves ``scan_en``
+  and ``test_mode`` free, and the grade's shift model leaves ``scan_en`` free with every
+  functional input unheld. Their arcs are thus the worse of shift and capture. The chip sets
+  ``scan_en`` to 0 in its own capture constraints, and the arcs still bound capture. The grade's
+  functional model has no test-mode arc and does not serve for capture.
 - Inside the block, a capture clock times the functional paths, with the scan muxes on their
   functional input. Sign-off times these in ``func`` at 8.333 ns and 10 ns, so at the 50 ns test
   clocks their setup has more margin, and their hold is as in ``func`` at fast. The only paths
@@ -295,7 +309,7 @@ outside ``IDLE`` gets ERROR.
      - a TAP start was refused, because the block was not idle or a run was in progress
 
 The other instructions, IDCODE (0x1F7A0001, manufacturer field still zero) and the register
-lengths are in the interface's section TAP. On the final netlist of run 11, ``make gate-mbist``
+lengths are in the interface's section TAP. On the final netlist of run 37, ``make gate-mbist``
 started a run from the TAP and read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the
 start, a figure that holds the start handshake and the check's own polling every 1,000 cycles.
 
@@ -305,8 +319,8 @@ TAP output and boundary register
 ``tdo`` and ``tdo_oe`` change on the falling edge of ``tck``, and ``tdo_oe`` is high in Shift-DR
 and Shift-IR. The block keeps them valid within 5 ns of the falling edge at the slow corner,
 which leaves the chip 20 ns of the half period for its routing, output pad, board and the
-receiver's setup. On run 11, ``make check-tdo`` finds ``tdo`` valid 1.755 ns and ``tdo_oe``
-1.705 ns after the falling edge, clock tree and a 10 fF load included.
+receiver's setup. On run 37, ``make check-tdo`` finds ``tdo`` valid 1.351 ns and ``tdo_oe``
+1.334 ns after the falling edge, clock tree and a 10 fF load included.
 
 The boundary register is the chip's, in its pad ring, driven by ``bsr_mode``, ``bsr_capture``,
 ``bsr_shift`` and ``bsr_update``. The pad ring's serial output returns on ``bsr_tdo``, which the
@@ -329,13 +343,13 @@ over the block.
 Power
 -----
 
-On run 11 the block draws 73.4 mW at the typical corner (1.20 V, 25 C) in the sustained
+On run 37 the block draws 73.6 mW at the typical corner (1.20 V, 25 C) in the sustained
 workload, full-rate accumulation under a running sweep. Sign-off takes the activity of the
 bench's workload run (case ``workload_baseline``) from 493.5 to 749.5 us, the span from the
 first sweep's start to the last accepted frame end, which the bench prints as
 ``FIGURE sustained_from_ns`` and ``sustained_to_ns``. The table loads, configuration and readout
-before and after it draw far less: over the whole 919 us run the block draws 40.7 mW (run 10).
-The simulation has no cell delays, so glitch power is left out.
+before and after it, in the rest of the 919 us run, draw far less. The simulation has no cell
+delays, so glitch power is left out.
 
 .. include:: tables/power.rst
 
@@ -347,16 +361,15 @@ obstructions, Liberty views at the slow, typical and fast corners, the netlist, 
 of each corner and the constraints of the ``func``, ``mbist`` and ``shift`` modes into the flow's
 ``views`` folder, and ``make scan-order`` the scan order file. Each Liberty view is written in a
 session of its own from its corner's parasitics and from constraints without driving cells, so
-that it holds the block's own delays. The LEF, the three Liberty files and the three SDC files
-are committed in ``views/``, each with a first line that names the make target and the commit
-of the flow's sources. Sign-off's ``rebuilt`` check holds them equal to what a checkout builds,
-and ``make check-views`` reads them as the chip would. The netlist, the GDS and the parasitics
-are not committed. Their sizes and SHA-256 sums are in the release record.
-
-Releases 1.0.1 and 1.1.1 revise the shift SDC view alone (`Shift constraints`_). Its first
-line names ``make revision-views`` and the commit of ``revision/``, and ``make
-revision-refresh-views`` copies it into ``views/`` and ``views/eco1/``. Every other view keeps
-its released file.
+that it holds the block's own delays. The views of release 1.0.2 are committed in ``views/``
+and those of 1.1.2 in ``views/eco1/`` (see `Release 1.1`_). Each file has a first line that
+names the make target and commit 2dfd60d, at which the release's sources are pinned. The shift
+SDC view is written by ``make revision-views`` from the shift mode of `Shift constraints`_, and
+``make revision-refresh-views`` copies it into ``views/`` and ``views/eco1/``. Sign-off's
+``rebuilt`` check holds the committed views equal to what a checkout builds, and ``make
+check-views`` reads them as the chip would. The netlist, the GDS and the parasitics are not
+committed. Their sizes and SHA-256 sums are in the release record. Releases 1.0.2 and 1.1.2
+replace 1.0.1 and 1.1.1 with new layouts.
 
 The timing model leaves ``scan_en`` and ``test_mode`` free, so that the chip can time its shift
 mode from it. Its setup arcs at ``rst_core_n`` and ``rst_fabric_n`` therefore hold the test-mode
@@ -368,28 +381,24 @@ Release 1.1
 -----------
 
 Release 1.1 changes two answers of the host port, as *fringe_tracker interface* describes: a
-write to a read-only register ends with ERROR, and ``ID`` reads 0x46540101. It was made as a
-metal-only ECO on the routed database of release 1.0, with twelve of the spare gates that the
-layout placed for this. No cell was added, removed, moved or resized, and the pins, the outline,
-the supply pins and the keep-out are those of 1.0 (run record *Release 1.1*).
+write to a read-only register ends with ERROR, and ``ID`` reads 0x46540101. Release 1.1.2 is
+that change made as a metal-only ECO on the routed database of release 1.0.2 (run 37), with
+spare gates that the layout placed for this. No cell is added, removed, moved or resized, and
+the pins, the outline, the supply pins and the keep-out are those of 1.0.2.
 
-What the chip takes anew for 1.1:
+What the chip takes anew for 1.1.2:
 
 - the netlist, the GDS and the parasitics of each corner, as built from the ECO's database;
 - the Liberty views of each corner, committed in ``views/eco1/``. No port path passes the
-  changed nets, but some arcs moved: at slow by up to 34 ps (setup of ``scan_in[2]``), 7 ps
-  (the setup arc of ``rst_core_n``) and 2 ps or less at the AHB pins. The rerouted and new
-  wires change the coupling to their neighbours. The net from ``scan_in[2]``'s buffer to the
-  first flop of chain 2 ran beside ``u_host.select_register``, which the ECO rerouted, and lost
-  9.7 fF of coupling, which moves the arc by 34 ps (run record *Release 1.1*, section Liberty of
-  1.1 against 1.0);
-- the LEF in ``views/eco1/``, whose routing obstructions differ from 1.0's by a few rectangles
-  where the block's wires changed. Its outline, pins, supply pins and keep-out are those of 1.0.
+  changed nets, but some arcs differ from 1.0.2's, because the rerouted and new wires change
+  the coupling to their neighbours;
+- the LEF in ``views/eco1/``, whose routing obstructions differ from 1.0.2's where the block's
+  wires changed. Its outline, pins, supply pins and keep-out are those of 1.0.2.
 
-What the chip need not change: the floorplan and the block's place, the pin connections, the
-supply straps over the block, the GDS outline and keep-out, the SDC of each mode and the scan
-order file (each equal to 1.0's past its header line), the TAP instructions and the BIST
-procedure. Release 1.1.1 takes the shift SDC of 1.0.1, committed in ``views/eco1/``.
+What the chip need not change from 1.0.2: the floorplan and the block's place, the pin
+connections, the supply straps over the block, the GDS outline and keep-out, the SDC of each
+mode and the scan order file (each equal to 1.0.2's past its header line), the TAP instructions
+and the BIST procedure. ``views/eco1/`` holds a copy of 1.0.2's shift SDC view.
 
 Four-lane grade
 ---------------
