@@ -1,8 +1,8 @@
 # FOUR-LANE GRADE
-# The grade fringe_tracker_l4 is the frozen RTL with LANES = 4, laid out on a floorplan of its
-# own. Releases 1.0 and 1.1 are not touched: the grade's flow is a copy of flow/ in the build
-# folder with the files of l4/flow/ put over it, and its make runs in a tree of its own whose
-# other folders are links to the project's.
+# The grade fringe_tracker_l4 is the RTL with LANES = 4, laid out on a floorplan of its own and
+# released as 1.0.2-L4. The grade's flow is a copy of flow/ in the build folder with the files of
+# l4/flow/ put over it, and its make runs in a tree of its own whose other folders are links to
+# the project's.
 
 ifndef L4_INNER
 

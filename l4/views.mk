@@ -109,7 +109,7 @@ l4-check-views: $(L4_ROOT)/ready
 # power), written by the notes' targets in the grade's tree into doc/tables/l4/. L4_NOTES_RUN
 # names the run whose layout and whole sign-off (L4_SIGNOFF_FULL) they read; they start no flow
 # stage but the clock report's two timing sessions.
-L4_NOTES_RUN    ?= 24
+L4_NOTES_RUN    ?= 37
 L4_SIGNOFF_FULL ?= build/signoff/$(L4_NAME)
 .PHONY: l4-notes-tables
 l4-notes-tables: $(L4_ROOT)/ready

@@ -1,8 +1,8 @@
 # AREA-RECOVERED FOUR-LANE GRADE
 # The derivative fringe_tracker_l4a is the four-lane grade with the patches of l4a/rtl/ applied in
 # order to its copy of the RTL. Its flow is flow/ with the grade's files of l4/flow/ and then its
-# settings of l4a/flow/ added at the end of the grade's, and its tree reads the revised shift mode. Nothing of rtl/, flow/,
-# constraints/ or tools/ changes, so the releases keep their sums.
+# settings of l4a/flow/ added at the end of the grade's, and its tree reads the revised shift
+# mode. It is released as 1.0.1-L4A.
 
 ifndef L4_INNER
 

@@ -98,7 +98,7 @@ l4a-check-views: $(L4A_ROOT)/ready
 # INTEGRATION NOTES TABLES
 # Pins, port slack, clocks, scan chains and power of the derivative, into doc/tables/l4a/. Only
 # the clock report starts sessions of the layout tool, two timing sessions on the final database.
-L4A_NOTES_RUN    ?= 27
+L4A_NOTES_RUN    ?= 37
 L4A_SIGNOFF_FULL ?= build/signoff/l4a
 .PHONY: l4a-notes-tables
 l4a-notes-tables: $(L4A_ROOT)/ready

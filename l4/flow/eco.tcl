@@ -74,6 +74,61 @@ puts "limit rounds: $limit_round, pins over their limits: $violators"
 if {$violators > 0} {
     error "$violators pins over their limits after $limit_round limit rounds, see $build/reports/eco_limit_round_$limit_round.rpt"
 }
+
+# ANTENNA DIODES
+# The router's repair cannot mend a long wire from a port to its first cell on the top layers
+# (GRT-0243 on tck in run 35's four-lane layout, on scan_in[5] in the area-recovered one). Each
+# gate pin that still breaks an antenna rule gets a diode beside its cell, and the net is routed
+# again.
+proc antenna_violations {file} {
+    check_antennas -report_file $file
+    set found {}
+    set net ""
+    set pin ""
+    foreach line [split [read_text $file] \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && [lsearch -exact $found [list $net $pin]] < 0} {
+            lappend found [list $net $pin]
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set violations [antenna_violations $build/reports/eco_antenna_before_diodes.rpt]
+puts "antenna diodes: [llength $violations] gate pins over an antenna ratio"
+if {[llength $violations]} {
+    set diode_master [[ord::get_db] findMaster $antenna_cell]
+    remove_fillers
+    global_route -start_incremental
+    set diode_count 0
+    foreach violation $violations {
+        lassign $violation net_name pin_name
+        set net [$block findNet $net_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "antenna violation on $net_name at $pin_name: no such net or cell"
+        }
+        set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_[incr diode_count]]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "antenna diode [$diode getName] on $net_name beside $pin_name"
+    }
+    detailed_placement
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bridge_antennas -verbose 1
+    extract_corners final
+    set violations [antenna_violations $build/reports/eco_antenna_after_diodes.rpt]
+    if {[llength $violations]} {
+        error "[llength $violations] gate pins still over an antenna ratio after the diodes: $violations"
+    }
+}
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 filler_placement -prefix FILLER_ $fill_cells
