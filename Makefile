@@ -439,7 +439,7 @@ fill-density:
 # The notes' tables, from the routed database, the flow's reports and the last whole sign-off.
 # NOTES_RUN names the run that made them. These targets read what is built as it stands, so
 # they never start a flow stage.
-NOTES_RUN     ?= 10
+NOTES_RUN     ?= 37
 NOTES_TABLES  := doc/tables
 SIGNOFF_FULL  ?= build/signoff/full
 CLOCK_REPORTS := $(FLOW_BUILD)/reports/clock_slow.rpt $(FLOW_BUILD)/reports/clock_fast.rpt

@@ -1,8 +1,8 @@
-# RELEASE 1.1: A METAL-ONLY ECO ON THE 1.0 LAYOUT
-# Release 1.0 stays as it is: its RTL, flow, constraints and sign-off configuration are not
-# edited. The change of 1.1 is a set of patches in eco/, which these rules apply to a copy of
-# the sources in the build folder. The patched RTL is synthesized for the equivalence proof,
-# and the ECO stage edits the routed 1.0 database with the placed spare cells alone.
+# RELEASE 1.1.2: A METAL-ONLY ECO ON THE 1.0.2 LAYOUT
+# The change of 1.1 is a set of patches in eco/, which these rules apply to a copy of the
+# sources in the build folder, so 1.0.2's RTL, flow, constraints and sign-off configuration are
+# not edited. The patched RTL is synthesized for the equivalence proof, and the ECO stage edits
+# the routed 1.0.2 database with the placed spare cells alone.
 
 ECO_NAME    := eco1
 ECO_BUILD   := build/$(ECO_NAME)
@@ -253,16 +253,16 @@ CI_STEPS += eco-model-check eco-function
 
 .PHONY: eco-help
 eco-help:
-	@echo "make eco-sources      the sources of 1.1: rtl/, tb/, model/, tests/gate/ with eco/*.patch"
+	@echo "make eco-sources      the sources of 1.1.2: rtl/, tb/, model/, tests/gate/ with eco/*.patch"
 	@echo "make eco-synth        synthesis of the patched RTL, for the equivalence proof"
-	@echo "make eco-layout       the ECO stage on the routed 1.0 database"
-	@echo "make eco-gds          GDS of 1.1 with the fill redone round changed metal"
-	@echo "make eco-views        hand-off views of 1.1; eco-refresh-views copies LEF and Liberty"
-	@echo "make eco-view-changes each view of 1.1 against 1.0's"
+	@echo "make eco-layout       the ECO stage on the routed 1.0.2 database"
+	@echo "make eco-gds          GDS of 1.1.2 with the fill redone round changed metal"
+	@echo "make eco-views        hand-off views of 1.1.2; eco-refresh-views copies LEF and Liberty"
+	@echo "make eco-view-changes each view of 1.1.2 against 1.0.2's"
 	@echo "make eco-changed-timing  worst paths through the change by mode and corner"
-	@echo "make eco-bench        the bench of 1.1; eco-function adds its mutants"
+	@echo "make eco-bench        the bench of 1.1.2; eco-function adds its mutants"
 	@echo "make eco-model-check  the patched model's self-test"
-	@echo "make eco-signoff      the project's checks and the whole sign-off of 1.1"
+	@echo "make eco-signoff      the project's checks and the whole sign-off of 1.1.2"
 
 # Global and window density by layer in the GDS of 1.1, as fill-density gives them for 1.0.
 .PHONY: eco-fill-density

@@ -16,8 +16,8 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# The shift mode of releases 1.0.1 and 1.1.1 holds no functional input by a constant, so that no
-# clock gate's enable is constant (revision/shift.sdc).
+# The revised shift mode holds no functional input by a constant, so that no clock gate's enable
+# is constant (revision/shift.sdc).
 [[mode]]
 name = "shift"
 sdc = ["revision/shift.sdc"]

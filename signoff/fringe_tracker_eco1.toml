@@ -1,7 +1,7 @@
 include = "signoff/fringe_tracker.limits.toml"
 design = "eco/design.json"
 
-# Release 1.1: the metal-only ECO on the routed 1.0 database. The netlist of the equivalence
+# Release 1.1.2: 1.1's metal-only ECO on the routed 1.0.2 database. The netlist of the equivalence
 # proof is the patched RTL synthesized, and the design's sources are the patched copies.
 [files]
 synth = "build/eco1/synth/fringe_tracker.v"
@@ -18,8 +18,8 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# The shift mode of releases 1.0.1 and 1.1.1 holds no functional input by a constant, so that no
-# clock gate's enable is constant (revision/shift.sdc).
+# The revised shift mode holds no functional input by a constant, so that no clock gate's enable
+# is constant (revision/shift.sdc).
 [[mode]]
 name = "shift"
 sdc = ["revision/shift.sdc"]
@@ -131,12 +131,13 @@ reason = "response words held while core_done is high; the fabric takes them on 
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a metal-only ECO on the placed spare cells of release 1.0"
+reason = "release 1.1.2 is a metal-only ECO on the placed spare cells of release 1.0.2"
 
-# The change touches 31 nets: twelve new ones, the outputs of the seven registers it reads, the
-# two response registers' former next states and ten spare tie nets. The ECO stage holds every
-# other wire, but leaves free the nets with Metal1 or Metal2 over a pin of a spare that it uses
-# (five), so that the router can reach those pins.
+# The change touches 36 nets: fifteen new ones (twelve gates and the three buffers that keep
+# register_index[0], [2] and [3] within the fanout limit), the outputs of the seven registers it
+# reads, the two response registers' former next states and twelve spare tie nets of four groups.
+# The ECO stage holds every other wire, but leaves free the nets with Metal1 or Metal2 over a pin
+# of a spare that it uses (five), so that the router can reach those pins.
 
 [[goal]]
 figure = "cells_added"
@@ -156,7 +157,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 41
 
 # FAULTS
 # One fault for each gate-level check, planted in the copy's ECO netlist.

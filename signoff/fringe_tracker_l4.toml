@@ -16,9 +16,9 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# Release 1.0.1-L4: 1.0.1's shift mode, which holds no functional input by a constant, so that no
-# clock gate's enable is constant (revision/shift.sdc). 1.0-L4's own shift mode
-# (l4/constraints/shift.sdc) is no longer read.
+# The revised shift mode, which holds no functional input by a constant, so that no clock gate's
+# enable is constant (revision/shift.sdc). The grade's withdrawn shift mode
+# (l4/constraints/shift.sdc) is not read.
 [[mode]]
 name = "shift"
 sdc = ["revision/shift.sdc"]

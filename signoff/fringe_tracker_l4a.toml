@@ -16,7 +16,7 @@ sdc = ["constraints/func.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# The revised shift mode of 1.0.1, which the derivative's flow reads as well.
+# The revised shift mode, which the derivative's flow reads as well.
 [[mode]]
 name = "shift"
 sdc = ["revision/shift.sdc"]
