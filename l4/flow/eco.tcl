@@ -120,6 +120,7 @@ if {[llength $violations]} {
         puts "antenna diode [$diode getName] on $net_name beside $pin_name"
     }
     detailed_placement
+    place_decaps $decap_cells DECAP_ANTENNA_
     connect_supplies
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -bridge_antennas -verbose 1
