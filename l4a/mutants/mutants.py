@@ -13,10 +13,14 @@ import tomllib
 
 
 def bench_runs(design, config):
-    runs = [("main", args) for args in json.load(open(design))["bench"]["plusargs"]]
+    bench = json.load(open(design))["bench"]
+    runs = [("main", args) for args in bench["plusargs"]]
     with open(config, "rb") as handle:
         extra = tomllib.load(handle).get("extra_bench", [])
-    runs += [("inside", args) for bench in extra for args in bench["plusargs"]]
+    # The command runs the design's bench top, so an extra bench of another top (the directed
+    # reset bench) is left out.
+    runs += [("inside", args) for extra_bench in extra if extra_bench["top"] == bench["top"]
+             for args in extra_bench["plusargs"]]
     return runs
 
 
