@@ -5,12 +5,12 @@ One row per run of the flow. Timing is at the slow corner (1.08 V, 125 C) with 5
 the specified uncertainty, in the ``func`` mode. Placed figures use ideal clocks, so hold before
 the clock tree is not a sign-off figure. Area is the synthesized standard-cell area.
 
-``signoff.csv`` holds the main figures of run 12's whole sign-off of 1.0 and of run 15's of
-1.1. The sign-off command wrote them (``SIGNOFF_ARGS=--record``, from a clean checkout for 1.0
-and from the working checkout of commit 0ac62e8, with only documents changed, for 1.1), and
-later whole runs are held to them within 2%. Run 24's whole sign-off wrote the rows of the
-four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give the synthesis of the frozen RTL (commit
-2cf730f), 40,578 logic and 42,034 cells in all.
+``signoff.csv`` holds the main figures of run 37's whole sign-offs of 1.0.2, 1.1.2, 1.0.2-L4 and
+1.0.1-L4A. The sign-off command wrote them (``SIGNOFF_ARGS=--record``, in the working build of
+the layouts, one configuration after the other), and later whole runs are held to them within
+2%. Rows 5 to 8 give the synthesis of the RTL frozen at commit 2cf730f, 40,578 logic and 42,034
+cells in all; the RTL of run 33 on is that RTL with the three mends of
+``015_release_1_0_2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -435,3 +435,63 @@ four-lane grade, ``fringe_tracker_l4``, in place of run 20's. Rows 5 to 8 give t
      -
      -
      - ``014_release_1_0_l4a.rst``
+   * - 33
+     - working tree before 7a0a519
+     - 2 and 4
+     - first layouts of the mended RTL: the flow's constraints time ``test_mode`` through the core reset's bypass into the TAP's start flop (recovery), which sign-off's modes hold
+     - -1.156 (flow only; +0.447 on ``clk_core``), four lanes -0.984 (flow only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``015_release_1_0_2.rst``
+   * - 34
+     - 7a0a519
+     - 2 and 4
+     - the TAP takes the synchronized core reset without the bypass; 1.0.2's repair stage stops on lane 1's product path, routed round bank 3's macro
+     - -0.525 (1.0.2), +0.307 (four lanes)
+     - -1.795 (1.0.2)
+     - +0.112
+     -
+     - 0 router
+     - 40,157 / 42,019 synthesized (1.0.2)
+     - 699,409
+     - ``015_release_1_0_2.rst``
+   * - 35
+     - b3cb158, again at a395404
+     - 2 and 4
+     - the router's repair may spend area for slack: all four layouts close; those of 1.0.2-L4 and 1.0.1-L4A are released
+     - +0.311 (1.0.2), +0.310 (1.1's ECO), +0.324 (1.0.2-L4), +0.301 (1.0.1-L4A)
+     - 0
+     - +0.110 to +0.112
+     - 4 gcell edges over the adjusted capacity (1.0.2, 1.0.2-L4), 0 (1.0.1-L4A); none over the real tracks
+     - 0 router
+     - 52,591 / 54,813 (1.0.2-L4), 43,203 / 45,725 (1.0.1-L4A) synthesized
+     - 866,677 (1.0.2-L4), 754,411 (1.0.1-L4A)
+     - ``015_release_1_0_2.rst``
+   * - 36
+     - 104b9ae
+     - 2
+     - whole sign-off of run 35's 1.0.2, stopped after ``lvs``: ``make check-layout`` failed on spares at 1.97%
+     - +0.311
+     - 0
+     - +0.111
+     - as run 35
+     - 0 router
+     - as run 35
+     - as run 35
+     - ``015_release_1_0_2.rst``
+   * - 37
+     - 2dfd60d (1.0.2), 91a41fc and 5ebe142 (1.1.2), 761ec71 (grades); last whole runs at 55fb345 (1.0.2), bd5670b (1.1.2), and 9e9a1a1 (1.0.2-L4, 1.0.1-L4A)
+     - 2 and 4
+     - spares on a 140 um grid in 1.0.2, 1.1's ECO within the fanout limit, an antenna diode in the grades' ECO stage; whole sign-offs with ``--record``: 1.0.2, 1.0.2-L4 and 1.0.1-L4A OPEN on TM2.c alone (30 passed each), 1.1.2 FAIL on its own bound of rerouted nets (corrected, ``--only frozen,goals`` passes) and open on TM2.c
+     - +0.701 (1.0.2, 1.1.2), +0.324 (1.0.2-L4), +0.317 (1.0.1-L4A)
+     - 0
+     - +0.112 (1.0.2, 1.1.2), +0.111 (1.0.2-L4), +0.112 (1.0.1-L4A)
+     - 4 gcell edges over the adjusted capacity (1.0.2), none over the real tracks
+     - 0 router; sign-off TM2.c only
+     - 40,157 / 42,019 synthesized, 45,580 logic after layout (1.0.2)
+     - 699,409 (synthesized); 959,814 (sign-off)
+     - ``015_release_1_0_2.rst``
