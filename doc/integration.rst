@@ -363,12 +363,13 @@ of each corner and the constraints of the ``func``, ``mbist`` and ``shift`` mode
 session of its own from its corner's parasitics and from constraints without driving cells, so
 that it holds the block's own delays. The views of release 1.0.2 are committed in ``views/``
 and those of 1.1.2 in ``views/eco1/`` (see `Release 1.1`_). Each file has a first line that
-names the make target and commit 2dfd60d, at which the release's sources are pinned. The shift
+names the make target and the commit that ``releases/sources.toml`` pins for its release: 2dfd60d
+for 1.0.2's views, and 5ebe142 for 1.1.2's and for the revised shift views of both. The shift
 SDC view is written by ``make revision-views`` from the shift mode of `Shift constraints`_, and
 ``make revision-refresh-views`` copies it into ``views/`` and ``views/eco1/``. Sign-off's
 ``rebuilt`` check holds the committed views equal to what a checkout builds, and ``make
 check-views`` reads them as the chip would. The netlist, the GDS and the parasitics are not
-committed. Their sizes and SHA-256 sums are in the release record. Releases 1.0.2 and 1.1.2
+committed. The release record gives the SHA-256 of each release's final DEF. Releases 1.0.2 and 1.1.2
 replace 1.0.1 and 1.1.1 with new layouts.
 
 The timing model leaves ``scan_en`` and ``test_mode`` free, so that the chip can time its shift
@@ -403,25 +404,29 @@ and the BIST procedure. ``views/eco1/`` holds a copy of 1.0.2's shift SDC view.
 Four-lane grade
 ---------------
 
-The four-lane grade ``fringe_tracker_l4``, released as 1.0-L4, is release 1.0's function at
+The four-lane grade ``fringe_tracker_l4``, released as 1.0.2-L4, is release 1.0.2's function at
 ``LANES`` = 4: ``ID`` reads 0x46540100, a write to a read-only register is answered OKAY, and
 ``CAPS`` tells four lanes. The change of release 1.1 is not in it. It has the ports, pin sides,
-pin layers, supply scheme, TAP, resets and scan pins of release 1.0, and the sections above hold
-for it but where this section says otherwise. Its figures come from run 24, the whole sign-off
-of its closed layout, whose ``final.def`` the release run 25 gave again bit for bit, with the
-same sign-off figures (run records *Four-lane grade*, section Closure, and *Release 1.0-L4*). Its tables are generated
-into ``doc/tables/l4/`` by ``make l4-notes-tables L4_NOTES_RUN=24``.
+pin layers, supply scheme, TAP, resets and scan pins of release 1.0.2, and the sections above
+hold for it but where this section says otherwise. Release 1.0.2-L4 replaces 1.0-L4 and 1.0.1-L4
+with a new layout.
+
+Its layout is run 35's routed design, to which the ECO stage of run 37 added an antenna diode
+beside the root buffer of the ``tck`` tree. The release is pinned at commit 761ec71. Its figures
+come from run 37, the whole sign-off of that layout, which ended open on TopMetal2 density
+alone. Its tables are generated into ``doc/tables/l4/`` by ``make l4-notes-tables
+L4_NOTES_RUN=37``.
 
 Four-lane outline, keep-out and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For the grade the die is 1,987.20 x 1,417.50 um (2.817 mm2, 1.402:1) with its origin at the
-lower left corner, 120.96 um wider and 83.16 um taller than 1.0's, with the same margins of the
+lower left corner, 120.96 um wider and 83.16 um taller than 1.0.2's, with the same margins of the
 rows to its edges. Its north-east corner holds a 120 x 120 um keep-out for the chip's monitor,
 from x = 1,867.20 to 1,987.20 um and y = 1,297.50 to 1,417.50 um, empty on every layer and open
-in the abstract LEF as in 1.0. The block draws on Metal1 to TopMetal1. TopMetal2 over the whole
+in the abstract LEF as in 1.0.2. The block draws on Metal1 to TopMetal1. TopMetal2 over the whole
 block is the chip's, and the block has nothing on it or on TopVia2, fill included (``make
-l4-check-top-metal`` on run 24's GDS).
+l4-check-top-metal``, run 37).
 
 Four-lane supply straps and taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,16 +447,22 @@ l4-check-views`` holds the LEF's supply pins to them.
 Four-lane pins
 ~~~~~~~~~~~~~~
 
-The 204 signal pins stand on the edges of 1.0, each a 0.2 um wide shape that touches the die's
-edge: west pins on Metal3 between y = 333.06 and 1,073.10 um, east pins on Metal3 between
-y = 451.50 and 1,152.06 um, and south pins on Metal2 between x = 1,315.68 and 1,964.64 um. The
+The 204 signal pins stand on the edges of 1.0.2, each a 0.2 um wide shape that touches the die's
+edge: west pins on Metal3 between y = 338.94 and 1,063.02 um, east pins on Metal3 between
+y = 491.82 and 1,152.06 um, and south pins on Metal2 between x = 1,315.68 and 1,964.64 um. The
 north edge has none. The chip's clock and reset entry points are:
 
-- ``clk_core`` on the west edge at y = 639.66 um, and ``rst_core_n`` at y = 333.06 um;
-- ``clk_fabric`` on the south edge at x = 1,413.60 um, and ``rst_fabric_n`` at x = 1,326.24 um;
-- ``tck`` at x = 1,321.44 um and ``trst_n`` at x = 1,415.52 um on the south edge.
+- ``clk_core`` on the west edge at y = 677.46 um, and ``rst_core_n`` at y = 338.94 um;
+- ``clk_fabric`` on the south edge at x = 1,398.24 um, and ``rst_fabric_n`` at x = 1,399.20 um;
+- ``tck`` at x = 1,319.52 um and ``trst_n`` at x = 1,326.24 um on the south edge.
 
-The table below gives every pin shape of run 24's ``final.def``.
+The chip must take the pin positions from the LEF of release 1.0.2-L4
+(``views/l4/fringe_tracker.lef``). The floorplan places the signal pins along their edges by the
+netlist, and the mended netlist moved them. Edges, layers and pin counts are those of 1.0-L4,
+but 189 of the 204 signal pins lie elsewhere along their edge. A chip laid out for 1.0-L4 or
+1.0.1-L4 must therefore reroute to the signal pins. The supply pins have not moved.
+
+The table below gives every pin shape of the final layout's ``final.def``.
 
 .. include:: tables/l4/pins.rst
 
@@ -459,44 +470,56 @@ Four-lane power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the sustained four-lane workload (bench ``+test=workload +case=workload_l4``, frames of
-7,680 cycles) the grade draws 96.8 mW at the typical corner (run 24), against 73.4 mW for 1.0,
-and 121.0 mW at 1.25 times that workload. Static drop from the twelve pins is 0.69% on VDD
-(8.24 mV) and 0.49% on VSS (5.91 mV) at 96.8 mW (run 24), so 0.86% (10.3 mV) and 0.62%
-(7.39 mV) at 1.25 times. Of the 2% that the requirements allow at 1.25 times the workload, the
-chip's straps, vias and bumps may therefore add at most 1.14% on VDD and 1.38% on VSS.
+7,680 cycles) the grade draws 97.5 mW at the typical corner (run 37), against 73.6 mW for 1.0.2
+(run 37), and 121.9 mW at 1.25 times that workload. Static drop from the twelve pins is 0.77% on
+VDD (9.19 mV) and 0.57% on VSS (6.84 mV) at 97.5 mW (run 37), so 0.96% (11.5 mV) and 0.71%
+(8.55 mV) at 1.25 times. Of the 2% that the requirements allow at 1.25 times the workload, the
+chip's straps, vias and bumps may therefore add at most 1.04% on VDD and 1.29% on VSS.
 
 .. include:: tables/l4/power.rst
 
 Four-lane port budgets and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets of 1.0 hold unchanged. The table gives the grade's worst slack at each port group
-when the chip takes its whole budget, from run 24's whole sign-off, made by ``make
-l4-notes-tables`` as ``make port-slack`` makes 1.0's. The grade's ``shift`` mode holds the
-functional inputs before the port budgets are set (``l4/constraints/shift.sdc``). Release
-1.0.1-L4 reads 1.0.1's shift mode instead, which holds them by a bound and sets every constant
-before the budgets (`Shift constraints`_).
+The budgets of 1.0.2 hold unchanged. The table gives the grade's worst slack at each port group
+when the chip takes its whole budget, from run 37's whole sign-off, made by ``make
+l4-notes-tables`` as ``make port-slack`` makes 1.0.2's. The grade's ``shift`` mode is that of
+1.0.2 (`Shift constraints`_), and its sign-off reads it. On the final layout every register but
+the TAP's, the spares and the macros has ``clk_core`` or ``clk_fabric`` in shift (``make
+l4-register-clocks``, run 37).
 
 .. include:: tables/l4/port_slack.rst
+
+On run 37 the tightest port is ``m_axis_tready`` in ``func`` at the slow corner, with 1.052 ns
+left after its 4.2 ns budget. The grade's worst path is +0.323 ns of setup at slow and +0.111 ns
+of hold at fast. ``make l4-check-tdo`` finds ``tdo`` valid 1.660 ns and ``tdo_oe`` 1.624 ns after
+the falling edge of ``tck`` (run 37), within the 5 ns that the block keeps.
 
 Four-lane clocks
 ~~~~~~~~~~~~~~~~
 
-The grade's trees are longer than 1.0's. The table comes from run 24's ``final.odb`` as
-1.0's does; the SRAM clock pins again lead the registers on purpose.
+The grade's trees are longer than 1.0.2's. The table comes from the final layout's ``final.odb``
+as 1.0.2's does. The ``clk_core`` registers see a mean arrival of 1.974 ns at slow, against
+1.632 ns in 1.0.2 (run 37). The SRAM clock pins again lead the registers on purpose, by a mean
+0.56 ns at slow and 0.22 ns at fast.
 
 .. include:: tables/l4/clocks.rst
+
+Each macro's ``A_BIST_CLK`` hangs on the same early tap as its ``A_CLK``, as in 1.0.2 (see
+`Clocks`_). Run 35's clock-tree stage finds the two pins within 0.1 ps of each other at slow.
 
 Four-lane scan and test time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight chains keep 1.0's ports, clocks and shift procedure. Seven chains on ``clk_core``
-hold 1,197 or 1,198 flops (1.0: 1,040 or 1,041) and the chain on ``clk_fabric`` 98; the 162
+The eight chains keep 1.0.2's ports, clocks and shift procedure. Seven chains on ``clk_core``
+hold 1,197 or 1,198 flops (1.0.2: 1,040 or 1,041) and the chain on ``clk_fabric`` 98. The 159
 spare flops are on none. At the 20 MHz shift clocks a load of the longest chain takes 1,198
-shifts, 59.9 us (1.0: 52.1 us), and a pattern with its overlapped unload and one capture cycle
-about 60 us, so N patterns take about N x 60 us plus one unload. The grade's order file,
-``fringe_tracker.scan_order``, is written by ``make l4-views`` from the final netlist; its checksum
-is in the release record. Capture has not been simulated, and no pattern count is known.
+shifts, 59.9 us (1.0.2: 52.1 us), and a pattern with its overlapped unload and one capture cycle
+about 60 us, so N patterns take about N x 60 us plus one unload. On run 37 ``make
+l4-scan-flush`` shifted through every chain of the final netlist, and each chain delivered its
+pattern after exactly its length. The grade's order file, ``fringe_tracker.scan_order``, is
+written by ``make l4-views`` from the final netlist, and its checksum is in the release record.
+Capture has not been simulated, and no pattern count is known.
 
 .. include:: tables/l4/scan_chains.rst
 
@@ -504,7 +527,7 @@ Four-lane memory BIST
 ~~~~~~~~~~~~~~~~~~~~~
 
 The grade has the same 13 macros, the same BIST, the same procedure from the TAP or the host and
-the same result bits as 1.0. On run 24's final netlist, ``make l4-gate-mbist`` started a run
+the same result bits as 1.0.2. On run 37's final netlist, ``make l4-gate-mbist`` started a run
 from the TAP and read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the start (the
 BIST's own 11,275 cycles plus the start handshake and the check's polling), about 99 us at
 120 MHz.
@@ -512,13 +535,13 @@ BIST's own 11,275 cycles plus the start handshake and the check's polling), abou
 Four-lane delay-line controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At four lanes a frame is 7,680 ``clk_core`` cycles (64 us at 120 MHz) in place of 1.0's 15,360,
+At four lanes a frame is 7,680 ``clk_core`` cycles (64 us at 120 MHz) in place of 1.0.2's 15,360,
 so the delay-line controller receives six corrections twice as often, one set every 64 us, and
 must accept them at that rate. The latency from a frame's last stream word to its sixth
-correction stays within 7,936 cycles (the frame plus a tail of at most 256; the bench measured
-7,788, run 24), against 15,616 for 1.0. The east stream's handshake and budget are those of 1.0,
-and ``m_axis_tready`` held low longer than a frame makes the grade drop frames as 1.0 does
-(*fringe_tracker interface*).
+correction stays within 7,936 cycles, the frame plus a tail of at most 256, against 15,616 for
+1.0.2. The bench measured 7,788 cycles, a tail of 108 (run 37). The east stream's handshake and
+budget are those of 1.0.2, and ``m_axis_tready`` held low longer than a frame makes the grade
+drop frames as 1.0.2 does (*fringe_tracker interface*).
 
 Four-lane hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,9 +550,9 @@ Four-lane hand-off views
 database, one view a session: the abstract LEF, Liberty at slow, typical and fast, the SDC of
 each mode, the netlist, the GDS with fill, the parasitics of each corner and the scan order.
 The LEF, the Liberty and SDC files are committed in ``views/l4/``, each with a first line that
-names ``make l4-views`` and the commit of the grade's sources, and sign-off's ``rebuilt`` check
-holds them equal to what a checkout builds. The netlist, GDS, parasitics and scan order stay
-built; their sizes and SHA-256 sums are in the release record.
+names its make target and commit 761ec71, at which the grade's sources are pinned. Sign-off's
+``rebuilt`` check holds them equal to what a checkout builds. The netlist, GDS, parasitics and
+scan order stay built, and their sizes and SHA-256 sums are in the release record.
 
 The grade's Liberty comes as two models a corner, each written from constraints of its own
 mode and read by ``make l4-check-views`` in that mode:
@@ -542,29 +565,24 @@ mode and read by ``make l4-check-views`` in that mode:
      - held in the model
    * - ``fringe_tracker_func_slow.lib``, ``_typ``, ``_fast``
      - ``func`` and ``mbist`` (functional clocks)
-     - ``scan_en``, ``test_mode`` and ``scan_in`` at 0, as the chip holds them; no scan or
-       test-mode arcs, and the reset pins' arcs pass the synchronizers
+     - ``scan_en``, ``test_mode`` and ``scan_in`` at 0, as the chip holds them. There are no scan
+       or test-mode arcs, and the reset pins' arcs pass the synchronizers.
    * - ``fringe_tracker_shift_slow.lib``, ``_typ``, ``_fast``
      - ``shift`` (50 ns shift clocks), and capture at the pins (`Shift constraints`_)
-     - ``test_mode`` at 1. ``scan_en`` is free, and so are the stream, correction and AHB inputs
-       since 1.0.1-L4, timed with their functional budgets against the 50 ns clocks; every
-       other pin keeps its arcs. In 1.0-L4 those inputs were held at 0 and had no arc
+     - ``test_mode`` at 1. ``scan_en`` is free, and so are the stream, correction and AHB
+       inputs, timed with their functional budgets against the 50 ns clocks. Every other pin
+       keeps its arcs.
 
 The SDC views are ``fringe_tracker_func.sdc``, ``fringe_tracker_mbist.sdc`` and
-``fringe_tracker_shift.sdc``. Since 1.0.1-L4 the last comes from 1.0.1's shift mode, and it and
-the shift models are written by ``make revision-views`` with a header of their own. Capture
-with ``test_mode`` at 1 and ``scan_en`` at 0 is no mode of the block's sign-off, and neither
-model times it as a mode. `Shift constraints`_ says how the chip times it.
+``fringe_tracker_shift.sdc``. The shift SDC view and the shift models come from 1.0.2's shift
+mode (``revision/shift.sdc`` and ``revision/model_shift.sdc``), and ``make revision-views``
+writes them. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is no mode of the block's
+sign-off, and neither model times it as a mode. `Shift constraints`_ says how the chip times it.
 
 Four-lane known limits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- In the ``shift`` mode of 1.0-L4 (and of 1.0 and 1.1), 15 registers of ``u_host_cdc`` (14 of
-  ``fabric_addr`` and ``fabric_write``) have no clock in the sign-off timer. It reads their
-  synthesized clock gates as closed when the held AHB inputs put the enable at 0, although
-  ``scan_en`` opens them through the test enable. Release 1.0.1-L4 corrects the constraints
-  (`Shift constraints`_), and its sign-off times their scan paths (run 26).
-- TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
+- TopMetal2 density (TM2.c) is the chip's, as for 1.0.2 (see `TopMetal2 density`_).
 
 Area-recovered grade
 --------------------
@@ -573,12 +591,13 @@ The area-recovered grade ``fringe_tracker_l4a`` is the four-lane grade with its 
 rebuilt for less area (*fringe_tracker specification*, section Area-recovered grade). It has the
 grade's function, ports, pin sides and layers, register map, supply scheme, TAP, resets, scan
 pins, modes and budgets, and the sections on the four-lane grade hold for it except where this
-section says otherwise. It is released as 1.0-L4A. Its layout is run 27's, which run 31 built
-again from a clean clone with the same ``final.def``, and whose whole sign-off ended open on
-TopMetal2 density alone in both runs (run records *Area-recovered grade, first pass* and
-*Release 1.0-L4A*). Its figures come from run 27 and agree with run 31's. Its tables are generated into ``doc/tables/l4a/`` by ``make
-l4a-notes-tables``, which reads run 27 unless ``L4A_NOTES_RUN`` and ``L4A_SIGNOFF_FULL`` name
-another.
+section says otherwise. It is released as 1.0.1-L4A, which replaces 1.0-L4A with a new layout.
+
+Its layout is run 35's routed design, to which the ECO stage of run 37 added an antenna diode
+beside the first cell of ``scan_in[5]``. The release is pinned at commit 761ec71. Its figures
+come from run 37, the whole sign-off of that layout, which ended open on TopMetal2 density
+alone. Its tables are generated into ``doc/tables/l4a/`` by ``make l4a-notes-tables
+L4A_NOTES_RUN=37``.
 
 Area-recovered outline, keep-out and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,9 +606,9 @@ For the derivative the die is 1,909.44 x 1,364.58 um (2.606 mm2, 1.399:1) with i
 lower left corner, 77.76 um narrower and 52.92 um lower than the grade's, with the same margins
 of the rows to its edges. Its north-east corner holds a 120 x 120 um keep-out for the chip's
 monitor, from x = 1,789.44 to 1,909.44 um and y = 1,244.58 to 1,364.58 um, empty on every layer
-and open in the abstract LEF as in 1.0. The block draws on Metal1 to TopMetal1. TopMetal2 over
+and open in the abstract LEF as in 1.0.2. The block draws on Metal1 to TopMetal1. TopMetal2 over
 the whole block is the chip's, and the block has nothing on it or on TopVia2, fill included
-(``make l4a-check-top-metal`` and ``make l4a-check-layout`` on run 27's layout).
+(``make l4a-check-top-metal`` and ``make l4a-check-layout``, run 37).
 
 Area-recovered supply straps and taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,16 +629,22 @@ l4a-check-views`` holds the LEF's supply pins to them.
 Area-recovered pins
 ~~~~~~~~~~~~~~~~~~~
 
-The 204 signal pins stand on the edges of 1.0, each a 0.2 um wide shape that touches the die's
-edge: west pins on Metal3 between y = 333.06 and 1,017.66 um, east pins on Metal3 between
-y = 24.78 and 628.74 um, and south pins on Metal2 between x = 1,315.68 and 1,886.88 um. The
+The 204 signal pins stand on the edges of 1.0.2, each a 0.2 um wide shape that touches the die's
+edge: west pins on Metal3 between y = 333.06 and 1,018.50 um, east pins on Metal3 between
+y = 516.18 and 1,105.02 um, and south pins on Metal2 between x = 1,315.68 and 1,881.12 um. The
 north edge has none. The chip's clock and reset entry points are:
 
-- ``clk_core`` on the west edge at y = 607.74 um, and ``rst_core_n`` at y = 333.06 um;
-- ``clk_fabric`` on the south edge at x = 1,403.04 um, and ``rst_fabric_n`` at x = 1,391.52 um;
-- ``tck`` at x = 1,416.48 um and ``trst_n`` at x = 1,411.68 um on the south edge.
+- ``clk_core`` on the west edge at y = 580.02 um, and ``rst_core_n`` at y = 333.06 um;
+- ``clk_fabric`` on the south edge at x = 1,534.56 um, and ``rst_fabric_n`` at x = 1,552.80 um;
+- ``tck`` at x = 1,782.24 um and ``trst_n`` at x = 1,777.44 um on the south edge.
 
-The table below gives every pin shape of run 27's ``final.def``.
+The chip must take the pin positions from the LEF of release 1.0.1-L4A
+(``views/l4a/fringe_tracker.lef``). The mended netlist moved the signal pins along their edges.
+Edges, layers and pin counts are those of 1.0-L4A, but 202 of the 204 signal pins lie elsewhere
+along their edge, so a chip laid out for 1.0-L4A must reroute to them. The supply pins have not
+moved.
+
+The table below gives every pin shape of the final layout's ``final.def``.
 
 .. include:: tables/l4a/pins.rst
 
@@ -627,63 +652,69 @@ Area-recovered power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the sustained four-lane workload (bench ``+test=workload +case=workload_l4``, frames of
-7,680 cycles) the derivative draws 94.6 mW at the typical corner (run 27), against 96.8 mW for
-1.0-L4 (run 24), and 118.3 mW at 1.25 times that workload. Static drop from the twelve pins is
-0.64% on VDD (7.69 mV) and 0.50% on VSS (5.94 mV) at 94.6 mW (run 27), which gives 0.80%
-(9.61 mV) and 0.62% (7.43 mV) at 1.25 times. Of the 2% that the requirements allow at 1.25
-times the workload, the chip's straps, vias and bumps may therefore add at most 1.20% on VDD and
-1.38% on VSS.
+7,680 cycles) the derivative draws 95.2 mW at the typical corner (run 37), against 97.5 mW for
+1.0.2-L4 (run 37), and 119.0 mW at 1.25 times that workload. Static drop from the twelve pins is
+0.78% on VDD (9.38 mV) and 0.53% on VSS (6.30 mV) at 95.2 mW (run 37), which gives 0.98%
+(11.7 mV) and 0.66% (7.88 mV) at 1.25 times. Of the 2% that the requirements allow at 1.25
+times the workload, the chip's straps, vias and bumps may therefore add at most 1.02% on VDD and
+1.34% on VSS.
 
 .. include:: tables/l4a/power.rst
 
 Area-recovered port budgets and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets of 1.0 hold unchanged. The derivative's ``shift`` mode is the revised one of
-releases 1.0.1, 1.1.1 and 1.0.1-L4 (`Shift constraints`_), which its flow and its sign-off both
-read. The table gives the worst slack at each port group when the chip takes its whole budget,
-from run 27's whole sign-off, made by ``make l4a-notes-tables`` as ``make port-slack`` makes
-1.0's. The tightest group is again the east corrections in ``func`` at slow, with 1.229 ns left
-after their 4.2 ns budget (grade 1.167 ns, run 24). The block's worst path is +0.292 ns of setup
-at slow and +0.111 ns of hold at fast.
+The budgets of 1.0.2 hold unchanged. The derivative's ``shift`` mode is that of releases 1.0.2,
+1.1.2 and 1.0.2-L4 (`Shift constraints`_), which its flow and its sign-off both read. On the
+final layout every register but the TAP's, the spares and the macros has ``clk_core`` or
+``clk_fabric`` in shift (``make l4a-register-clocks``, run 37). The table gives the worst slack
+at each port group when the chip takes its whole budget, from run 37's whole sign-off, made by
+``make l4a-notes-tables`` as ``make port-slack`` makes 1.0.2's.
 
 .. include:: tables/l4a/port_slack.rst
+
+The tightest port is again ``m_axis_tready`` in ``func`` at slow, with 0.661 ns left after its
+4.2 ns budget (grade 1.052 ns, run 37). The block's worst path is +0.318 ns of setup at slow
+and +0.112 ns of hold at fast. ``make l4a-check-tdo`` finds ``tdo`` valid 1.067 ns and ``tdo_oe``
+1.072 ns after the falling edge of ``tck`` (run 37).
 
 Area-recovered clocks
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's trees are shorter than the grade's. On run 27 the ``clk_core`` registers see a
-mean arrival of 1.765 ns at slow against 2.090 ns on run 24. The SRAM clock pins again lead the
-registers on purpose, by a mean 0.47 ns at slow and 0.19 ns at fast.
+The derivative's trees are shorter than the grade's. On run 37 the ``clk_core`` registers see a
+mean arrival of 1.798 ns at slow against 1.974 ns in 1.0.2-L4. The SRAM clock pins again
+lead the registers on purpose, by a mean 0.51 ns at slow and 0.22 ns at fast. Each
+``A_BIST_CLK`` hangs on the same early tap as its ``A_CLK``, within 0.1 ps of it at slow in run
+35's clock-tree stage.
 
 .. include:: tables/l4a/clocks.rst
 
 Area-recovered scan and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight chains keep 1.0's ports, clocks and shift procedure. Seven chains on ``clk_core`` hold
-1,110 flops each (1.0-L4: 1,197 or 1,198) and the chain on ``clk_fabric`` 98. The 143 spare
-flops are on none. At the 20 MHz shift clocks a load of the longest chain takes 1,110 shifts,
-55.5 us (1.0-L4: 59.9 us), and a pattern with its overlapped unload and one capture cycle about
-56 us. On run 27's final netlist ``make l4a-scan-flush`` passed on all eight chains. The order
-file ``fringe_tracker.scan_order`` is written by ``make l4a-views``. Capture has not been
-simulated, and no pattern count is known.
+The eight chains keep 1.0.2's ports, clocks and shift procedure. Seven chains on ``clk_core``
+hold 1,110 flops each (1.0.2-L4: 1,197 or 1,198) and the chain on ``clk_fabric`` 98. The 142
+spare flops are on none. At the 20 MHz shift clocks a load of the longest chain takes 1,110
+shifts, 55.5 us (1.0.2-L4: 59.9 us), and a pattern with its overlapped unload and one capture
+cycle about 56 us. On run 37's final netlist ``make l4a-scan-flush`` passed on all eight chains.
+The order file ``fringe_tracker.scan_order`` is written by ``make l4a-views``. Capture has not
+been simulated, and no pattern count is known.
 
 .. include:: tables/l4a/scan_chains.rst
 
 The derivative has the grade's 13 macros, BIST, start procedure from the TAP or the host and
-result bits. On run 27's final netlist, ``make l4a-gate-mbist`` started a run from the TAP and
+result bits. On run 37's final netlist, ``make l4a-gate-mbist`` started a run from the TAP and
 read ``PASS`` with no ``FAIL`` bit within 11,823 core cycles of the start, as on the grade.
 
 Area-recovered latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The frame stays 7,680 cycles, and the delay-line controller receives six corrections every
-64 us as from 1.0-L4. The latency from a frame's last stream word to its sixth correction is
-7,797 cycles in the four-lane workload (run 27). That is a tail of 117 cycles against the bound
-of 256 (7,936 cycles in all) and the grade's 108 (run 24). Each set of corrections therefore
-arrives nine cycles (75 ns) later than from 1.0-L4, the time of the last baseline's unwrap
-sequence. The east stream's handshake and budget are those of 1.0.
+64 us as from 1.0.2-L4. The latency from a frame's last stream word to its sixth correction is
+7,797 cycles in the four-lane workload (run 37). That is a tail of 117 cycles against the bound
+of 256 (7,936 cycles in all) and the grade's 108 (run 37). Each set of corrections therefore
+arrives nine cycles (75 ns) later than from 1.0.2-L4, the time of the last baseline's unwrap
+sequence. The east stream's handshake and budget are those of 1.0.2.
 
 Area-recovered hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,13 +722,13 @@ Area-recovered hand-off views
 ``make l4a-views`` writes the derivative's views into ``build/l4a/flow/views/`` from its final
 database with the grade's views script, one view a session. The Liberty models are those of the
 grade, one for the functional modes and one for shift at each corner. The shift SDC view and the
-shift models are written from the revised constraints (``revision/shift.sdc`` and
-``revision/model_shift.sdc``) as for 1.0.1-L4, but by the same make as every other view and with
+shift models are written from 1.0.2's shift constraints (``revision/shift.sdc`` and
+``revision/model_shift.sdc``) as for 1.0.2-L4, but by the same make as every other view and with
 the same header. The LEF, Liberty and SDC files are committed in ``views/l4a/`` by ``make
-l4a-refresh-views``, each with a first line that names ``make l4a-views`` and the commit of the
-derivative's sources. Sign-off's ``rebuilt`` check holds them equal to what a checkout builds,
-and ``make l4a-check-views`` reads them as the chip would. The other views stay built, and ``make
-l4a-view-sums`` gives the size and SHA-256 of every view.
+l4a-refresh-views``, each with a first line that names ``make l4a-views`` and commit 761ec71, at
+which the derivative's sources are pinned. Sign-off's ``rebuilt`` check holds them equal to what
+a checkout builds, and ``make l4a-check-views`` reads them as the chip would. The other views
+stay built, and ``make l4a-view-sums`` gives the size and SHA-256 of every view.
 
 .. list-table::
    :header-rows: 1
@@ -730,22 +761,23 @@ l4a-view-sums`` gives the size and SHA-256 of every view.
      - ``fringe_tracker.scan_order``
      - no
 
-Area-recovered grade in place of 1.0-L4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Area-recovered grade in place of 1.0.2-L4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A chip that takes the derivative in place of 1.0-L4 keeps its connections, port budgets, modes,
-TAP and BIST procedures, and changes the following:
+A chip that takes the derivative in place of 1.0.2-L4 keeps its connections, port budgets,
+modes, TAP and BIST procedures, and changes the following:
 
 - The die, 1,909.44 x 1,364.58 um in place of 1,987.20 x 1,417.50 um, with the keep-out from
   (1,789.44, 1,244.58) um in place of (1,867.20, 1,297.50) um.
-- Every pin coordinate. The signal pins keep their edges and layers but move along them, the
-  east pins most. The strap rows move to y = 341.145 and 1,023.435 um and the twelve supply pins
-  with them.
+- Every pin coordinate. The signal pins keep their edges and layers but move along them. The
+  strap rows move to y = 341.145 and 1,023.435 um and the twelve supply pins with them.
 - Every hand-off view, from ``views/l4a/`` and the derivative's build. The chains are 1,110
   flops long in place of 1,197 or 1,198.
 - The latency tail, 117 cycles in place of 108, within the same bound of 256.
-- The power, 94.6 mW in place of 96.8 mW, which leaves the chip 1.20% of IR drop on VDD in place
-  of 1.14%, and 1.38% on VSS as before.
+- The power, 95.2 mW in place of 97.5 mW.
+- The IR drop left to the chip at 1.25 times the workload, 1.02% on VDD in place of 1.04% and
+  1.34% on VSS in place of 1.29%. The derivative draws less but its grid drops more on VDD.
+- The tightest port, ``m_axis_tready``, keeps 0.661 ns of its budget in place of 1.052 ns.
 
 Software cannot tell the two blocks apart. ``ID`` reads 0x46540100 and ``CAPS`` reads 0x00000804
 (four lanes, eight trials a lane) in both, and the TAP's IDCODE is 0x1F7A0001 in both. No patch
@@ -755,6 +787,7 @@ know which block it carries has to say so outside the block.
 Area-recovered known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- TopMetal2 density (TM2.c) is the chip's, as for 1.0 (see `TopMetal2 density`_).
-- Four of its five patches are proven against the released RTL with open tools, since the
-  equivalence checker gave no answer on them (``l4a/README.rst``).
+- TopMetal2 density (TM2.c) is the chip's, as for 1.0.2 (see `TopMetal2 density`_).
+- Four of its five patches are proven against the project's RTL at four lanes with open tools,
+  since the equivalence checker gave no answer on them (*Area-recovered four-lane grade*,
+  section Open items). ``make l4a-proofs`` passed on the mended RTL in run 37.

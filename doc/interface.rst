@@ -360,7 +360,7 @@ the instruction is IDCODE.
      - 1
    * - 1001
      - MBIST_RESULT
-     - captures ``BIST_STATUS``[19:0]
+     - captures ``BIST_STATUS[19:0]``
      - 20
    * - 1111 and all others
      - BYPASS

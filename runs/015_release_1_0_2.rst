@@ -129,7 +129,7 @@ Layouts
      - spares on a 140 um grid in the base floorplan; 1.1's ECO keeps the fanout limit; the
        grades' ECO stage puts a diode on a pin that the router's antenna repair leaves over its
        ratio; the whole sign-offs of the four releases
-     - +0.701 ns (1.0.2 and 1.1.2), +0.324 ns (1.0.2-L4), +0.301 ns (1.0.1-L4A); spares 2.02%
+     - +0.701 ns (1.0.2 and 1.1.2), +0.323 ns (1.0.2-L4), +0.318 ns (1.0.1-L4A), as sign-off times them; spares 2.02%
 
 Run 34's 1.0.2 missed by 0.525 ns on lane 1's product register. Its path had an ``xnor2_1`` and
 an ``xor2_1`` each driving about 0.1 pF with a slew of 1.3 to 1.7 ns. Both nets were routed round
@@ -267,13 +267,13 @@ check-release-sources`` passed at each. The earlier runs' findings are above.
    * - 1.0.2-L4
      - 2b69b5f8af959e81
      - ``SIGNOFF OPEN`` on TM2.c alone, 30 checks passed (commit 9e9a1a1)
-     - +0.324 / +0.111 ns
+     - +0.323 / +0.111 ns
      - 97.5 mW, 0.77%
      - 99.0%, 96.4%, 29 of 30, 18 of 20
    * - 1.0.1-L4A
      - 04c8212630d503e0
      - ``SIGNOFF OPEN`` on TM2.c alone, 30 checks passed (commit 9e9a1a1)
-     - +0.317 / +0.112 ns
+     - +0.318 / +0.112 ns
      - 95.2 mW, 0.78%
      - 99.0%, 96.6%, 28 of 30, 18 of 20
 

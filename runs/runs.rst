@@ -487,7 +487,7 @@ cells in all; the RTL of run 33 on is that RTL with the three mends of
      - 2dfd60d (1.0.2), 91a41fc and 5ebe142 (1.1.2), 761ec71 (grades); last whole runs at 55fb345 (1.0.2), bd5670b (1.1.2), and 9e9a1a1 (1.0.2-L4, 1.0.1-L4A)
      - 2 and 4
      - spares on a 140 um grid in 1.0.2, 1.1's ECO within the fanout limit, an antenna diode in the grades' ECO stage; whole sign-offs with ``--record``: 1.0.2, 1.0.2-L4 and 1.0.1-L4A OPEN on TM2.c alone (30 passed each), 1.1.2 FAIL on its own bound of rerouted nets (corrected, ``--only frozen,goals`` passes) and open on TM2.c
-     - +0.701 (1.0.2, 1.1.2), +0.324 (1.0.2-L4), +0.317 (1.0.1-L4A)
+     - +0.701 (1.0.2, 1.1.2), +0.323 (1.0.2-L4), +0.318 (1.0.1-L4A)
      - 0
      - +0.112 (1.0.2, 1.1.2), +0.111 (1.0.2-L4), +0.112 (1.0.1-L4A)
      - 4 gcell edges over the adjusted capacity (1.0.2), none over the real tracks
