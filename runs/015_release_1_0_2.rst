@@ -136,10 +136,10 @@ an ``xor2_1`` each driving about 0.1 pF with a slew of 1.3 to 1.7 ns. Both nets 
 the accumulator's bank 3 macro: the placer had put part of the lane's product logic in the
 channel between the bank's two macros, 160 um from the register, and the wire came to 965 um
 (594 um on the other net, for a pin span of 190 um). The repair stage resized 21 cells and
-stopped (RSZ-0062) with 36% of the rows free, because each further step gained less slack than
-it cost in area (RSZ-9933). Every die is fixed, so area that repair spends costs no target; run
-35 lets the repair spend it (``set_opt_config -area_per_period 20``), and the four layouts
-closed. The lane's logic in the bank channel is still there; the long wires are buffered.
+stopped with 36% of the rows free, because the router weighs the area that each further step
+costs against the slack it gains. Every die is fixed, so area that repair spends costs no
+target; run 35 sets the router's price of slack in area in its hook (``tools/README.rst``), and
+the four layouts closed. The lane's logic in the bank channel is still there; the long wires are buffered.
 
 Run 36's ``make check-layout`` found the spares at 1.97% of 943,698 um2. At the spares stage they
 were 2.14%; repair and hold cells then grew the cells by a tenth, as in the four-lane grade,
