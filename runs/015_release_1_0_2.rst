@@ -118,14 +118,14 @@ Layouts
      - b3cb158 (a395404)
      - the router's repair may spend area for slack (``tools/pnr_hook.tcl``)
      - +0.311 ns (1.0.2), +0.310 (1.1's ECO), +0.324 (four lanes), +0.301 (area-recovered); the
-       last two are the released layouts
+       grades' final layouts are these with one antenna diode each (run 37)
    * - 36
      - 104b9ae
      - whole sign-off of run 35's 1.0.2, stopped after ``lvs``
      - every sign-off check run passed, but ``make check-layout`` failed: spares 1.97% of the
        final cell area, under 2%
    * - 37
-     - 2dfd60d; 91a41fc and 5ebe142 (1.1.2); 77716fb (grades)
+     - 2dfd60d; 91a41fc and 5ebe142 (1.1.2); 77716fb and 761ec71 (grades)
      - spares on a 140 um grid in the base floorplan; 1.1's ECO keeps the fanout limit; the
        grades' ECO stage puts a diode on a pin that the router's antenna repair leaves over its
        ratio; the whole sign-offs of the four releases

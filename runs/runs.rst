@@ -462,7 +462,7 @@ cells in all; the RTL of run 33 on is that RTL with the three mends of
    * - 35
      - b3cb158, again at a395404
      - 2 and 4
-     - the router's repair may spend area for slack: all four layouts close; those of 1.0.2-L4 and 1.0.1-L4A are released
+     - the router's repair may spend area for slack: all four layouts close; run 37 adds an antenna diode to each grade's
      - +0.311 (1.0.2), +0.310 (1.1's ECO), +0.324 (1.0.2-L4), +0.301 (1.0.1-L4A)
      - 0
      - +0.110 to +0.112
