@@ -285,7 +285,8 @@ print too: with it alone 1.0.2 reaches 99.0% of lines, 96.5% of branches, 29 of 
 and 18 of 20 in control logic.
 
 CI passed its 29 steps on clean clones with an empty home folder of commit 55fb345 (24 minutes)
-and of commit f79b063 (17.2 minutes), each beside a whole sign-off run.
+and of commit f79b063 (17.2 minutes), each beside a whole sign-off run, and of commit f38a4c1
+alone (15.2 minutes, 912 s of steps); the later commits change documents only.
 
 Not run or left open
 --------------------
