@@ -175,10 +175,9 @@ synchronizer behind it (*fringe_tracker specification*, section Clocks and reset
 domain, so their release needs no timing against the clock. ``trst_n`` acts on the TAP
 directly, and its release is timed against ``tck`` within the TAP budget above.
 
-At power-up we start the clocks, hold all three resets low for those lengths and release them
-in any order. The slave answers ERROR to a transfer whose address phase comes less than 3
-``clk_core`` plus 2 ``clk_fabric`` cycles after ``rst_core_n`` rises, and takes a new transfer at
-most 6 ``clk_fabric`` cycles after ``rst_fabric_n`` rises. A BIST start from the TAP is dropped
+At power-up, start the clocks, hold all three resets low for those lengths and release them
+in any order. The first transfers that the slave takes after each reset are given in
+*fringe_tracker interface*, section AHB-Lite slave. A BIST start from the TAP is dropped
 if its Update-DR falls inside the core reset or if it has not reached the core when that reset
 is asserted. This holds at any ``tck`` rate, because the core's synchronized reset clears the
 TAP's start flops directly. What a reset of one domain alone does is given in the

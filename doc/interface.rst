@@ -147,8 +147,11 @@ AHB-Lite slave
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high. Only 32-bit word transfers (``ahb_hsize`` = 2) to word-aligned addresses
 are supported. ``ahb_hreadyout`` is low from the data phase until the core has
-answered. The number of wait states is not fixed (about six to ten fabric
-cycles). An ERROR response takes the usual two cycles with ``ahb_hresp`` high.
+answered. At the nominal clocks a register access takes 9 to 11 wait states (12
+when a synchronizer resolves a change late), and a table access (loop and phasor
+windows) 13 to 16, since it also waits for the macro; the most come when the
+address phase meets the previous transfer's last data cycle. An ERROR response
+takes the usual two cycles with ``ahb_hresp`` high.
 
 A transfer gets ERROR, and has no effect, when:
 
@@ -157,7 +160,7 @@ A transfer gets ERROR, and has no effect, when:
 * the core is in reset, or its reset was asserted before it answered,
 * it is a table access while ``IDLE`` is clear,
 * it writes a configuration register while ``IDLE`` is clear,
-* it writes ``DUMPS_PER_FRAME`` with 0 or more than 64,
+* it writes ``DUMPS_PER_FRAME`` with bits [6:0] at 0 or more than 64,
 * it writes ``CTRL`` with ``RUN`` set while ``TABLES_VALID`` would be clear, or
   while a BIST runs or starts in that core cycle,
 * it writes ``BIST_CTRL`` with ``START`` set while ``IDLE`` is clear,
@@ -169,17 +172,21 @@ host driver's wrong write shows on the bus. ``STATUS`` (write 1 to clear) and
 ``BIST_CTRL`` (write only) are not read-only, and their writes get OKAY under
 the rules above. Every other write gets OKAY. The core answers a register
 write with zero read data on ``ahb_hrdata``, with OKAY or ERROR, as in release
-1.0. An ERROR that the slave gives on its own (a bad size or alignment, or a
-core reset) keeps the data of the core's last answer on ``ahb_hrdata``.
+1.0. The read data of a table write is undefined. An ERROR that the slave gives
+on its own (a bad size or alignment, or a core reset) keeps the data of the
+core's last answer on ``ahb_hrdata``.
 
 The core's reset state reaches the slave through a synchronizer. A transfer
 whose address phase comes less than 3 ``clk_core`` cycles plus 2 ``clk_fabric``
-cycles after ``rst_core_n`` rises still gets ERROR. After ``rst_fabric_n``
-rises, the slave takes a new transfer after at most 6 ``clk_fabric`` cycles. A
-register read takes about 9 wait states.
+cycles after ``rst_core_n`` rises still gets ERROR. From the fourth rising edge
+of ``clk_fabric`` after ``rst_fabric_n`` rises, the slave takes every transfer. A
+transfer presented earlier may be ignored (OKAY, no effect), so the master
+presents none.
 
 Registers
 ~~~~~~~~~
+
+Bits outside the listed fields read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -285,12 +292,15 @@ Registers
 
 ``IDLE`` reads as 1 after a core reset. ``ahb_irq`` is the OR of the sticky
 ``STATUS`` bits [12:8] ANDed with ``IRQ_ENABLE``, synchronized into the fabric
-domain. ``PASS`` is ``DONE`` with no ``FAIL`` bit set. ``BIST_DONE`` and ``DONE``
-are set when a run ends, ``FAIL`` and ``PASS`` hold the last run's result and
-are cleared when a run starts, as is ``DONE``. ``TAP_REFUSED`` is set when a
-TAP start is refused and cleared when a run starts. A table access still waiting
-for its macro when a BIST starts ends with ERROR. A run takes 11,275 core cycles
-(about 94 us).
+domain. It follows a change of the sticky bits or ``IRQ_ENABLE`` within one
+``clk_core`` cycle and three ``clk_fabric`` cycles. ``PASS`` is ``DONE`` with no
+``FAIL`` bit set. ``BIST_DONE`` and ``DONE`` are set when a run ends, ``FAIL``
+and ``PASS`` hold the last run's result and are cleared when a run starts, as is
+``DONE``. ``TAP_REFUSED`` is set when a TAP start is refused and cleared when a
+run starts. A table access still waiting for its macro when a BIST starts ends
+with ERROR. A run takes 11,275 core cycles (about 94 us), and ``s_axis_tready``
+is low for 11,276 consecutive ``clk_core`` cycles, from the cycle after the
+start.
 
 Macro index of the ``FAIL`` bits: 0 to 7 accumulator bank b buffer u as 2b + u,
 8 to 11 phasor macro q, 12 the loop table.
@@ -331,8 +341,10 @@ channel k as ``{8'b0, wQ[11:0], wI[11:0]}``.
 TAP
 ---
 
-The instruction register is 4 bits and captures 0b0001. After Test-Logic-Reset
-the instruction is IDCODE.
+The instruction register is 4 bits and captures 0b0001. In Test-Logic-Reset the
+instruction becomes IDCODE at the falling edge of ``tck``, and ``bsr_mode``
+follows at the next rising edge, as after Update-IR. ``trst_n`` sets IDCODE
+and clears ``bsr_mode`` at once.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +368,9 @@ the instruction is IDCODE.
    * - 1000
      - MBIST_START
      - start request: Update-DR with 1 requests a BIST start, taken at the
-       falling edge of ``tck`` in Update-DR
+       falling edge of ``tck`` in Update-DR. A run that the core accepts starts
+       (``s_axis_tready`` low) within one ``tck`` cycle and four ``clk_core``
+       cycles of the rising edge that leaves Update-DR
      - 1
    * - 1001
      - MBIST_RESULT
@@ -424,6 +438,16 @@ Meetings on one address or resource
      - the BIST runs and the write gets ERROR
    * - a third packet and a full output queue
      - replaces the waiting packet, ``OUT_OVERRUN`` set
+   * - a packet committed in the cycle in which the port's last beat is taken
+     - presented from the next cycle, as on a free port. If a packet was
+       waiting, the waiting one moves to the port and the new one waits.
+       ``OUT_OVERRUN`` is not set
+   * - ``CTRL`` write that sets ``RUN`` in the core cycle of the ``dump_end``
+       word that ends a resynchronization
+     - free: the word is handled as if it came before or after the write
+   * - ``CTRL`` write that clears ``RUN`` in the core cycle of a frame's last
+       word
+     - free: the word is handled as if it came before or after the write
    * - W1C of a sticky bit and its setting event in one cycle
      - the bit stays set
    * - TAP start during core reset

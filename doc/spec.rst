@@ -63,7 +63,11 @@ What a reset of one domain alone does:
        accumulator control, the sweep, the lanes, the estimator, the loop and
        the output queue are emptied. A running BIST is abandoned and its status
        cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the reset is
-       asserted. SRAM contents are not changed by the reset. An AHB transfer
+       asserted. SRAM contents are not changed by the reset. A reset while the
+       loop writes back its state leaves each state and baseline word of the
+       loop table either old or new (telescopes can differ), so after a core
+       reset during traffic the host presets the state words before it sets
+       ``RUN`` again. An AHB transfer
        while the core is in reset gets an ERROR response, and a transfer that the
        core had not answered when its reset was asserted also ends with ERROR.
        A TAP BIST start is dropped if its Update-DR falls inside the reset or
@@ -105,9 +109,9 @@ into the other domain, plus the handshake stage behind it.
      - (none)
      - 2
 
-The first transfer may be presented in the first cycle after the release has
-passed the synchronizer. No port accepts a transfer while the logic behind it is
-in reset.
+No port accepts a transfer while the logic behind it is in reset. The interface
+document (section AHB-Lite slave) gives the first ``clk_fabric`` edge at which the
+slave takes a transfer after ``rst_fabric_n`` rises.
 
 Data flow
 ---------
@@ -467,9 +471,10 @@ Start rules:
   wins and the write gets ERROR.
 
 Functional ``MEN`` of every macro is held low from one cycle before to one cycle
-after each change of ``A_BIST_EN``. The BIST destroys the tables, so it clears
-``TABLES_VALID``, and ``RUN`` cannot be set until the host sets that bit again
-after reloading them. At the end of the BIST the input resynchronizes.
+after each change of ``A_BIST_EN``. The BIST destroys the tables. It clears
+``TABLES_VALID`` when it starts, and ``RUN`` cannot be set while the bit is clear.
+The host sets it again only after the run has ended and the tables are reloaded.
+At the end of the BIST the input resynchronizes.
 
 TAP
 ~~~
