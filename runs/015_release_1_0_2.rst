@@ -237,7 +237,8 @@ Sign-off
 Run 37 built the layouts and views in one build folder from the committed sources and ran the
 whole sign-offs one at a time with ``SIGNOFF_ARGS=--record``, each after the project's own checks
 of its ``make`` target (``signoff-1.0``, ``eco-signoff``, ``l4-signoff`` with the grade's
-placed-database steps first, and ``l4a-signoff``). The table gives the last whole run of each
+placed-database steps first, and ``l4a-signoff``). Run 38 took 1.1.2's whole run again with the
+corrected bound, on the same layout and build folder. The table gives the last whole run of each
 release, on its final layout, and the commit at which it started; ``make
 check-release-sources`` passed at each. The earlier runs' findings are above.
 
@@ -258,9 +259,9 @@ check-release-sources`` passed at each. The earlier runs' findings are above.
      - 99.0%, 96.5%, 29 of 30, 18 of 20
    * - 1.1.2
      - 1b0fe5411551cacd
-     - ``SIGNOFF FAIL`` on ``goals`` (38 rerouted nets, bound 36), open on TM2.c, 30 checks
-       passed (commit bd5670b); ``--only frozen,goals`` with the bound of 41 passes (commit
-       5ebe142)
+     - ``SIGNOFF OPEN`` on TM2.c alone, 31 checks passed (run 38, commit 65cc19f). Run 37's
+       whole run had failed ``goals`` on the bound of 36 rerouted nets (38 measured), which
+       counted the ECO before its fanout buffers
      - +0.701 / +0.112 ns
      - 73.6 mW, 0.71%
      - 99.0%, 96.5%, 29 of 30, 18 of 20
@@ -278,21 +279,65 @@ check-release-sources`` passed at each. The earlier runs' findings are above.
      - 99.0%, 96.6%, 28 of 30, 18 of 20
 
 Each whole run is open on ``drc``'s TM2.c alone, the ``tool:`` row of every configuration in
-``signoff/pending``; sign-off 1.6d still reads TopMetal2 at 0% against the rule's 25%. The runs at
-the release bars (``make release-run``) were not run on the four releases; with TM2.c open they
-fail by design. What they hold to the release bars, the design's own bench alone, the whole runs
-print too: with it alone 1.0.2 reaches 99.0% of lines, 96.5% of branches, 29 of 30 drawn mutants
-and 18 of 20 in control logic.
+``signoff/pending``; sign-off 1.6d still reads TopMetal2 at 0% against the rule's 25% (run 38
+too). 1.1.2's run 38 wrote the same figures to ``signoff.csv`` as run 37's.
+
+Run 38 then ran each release at the release bars (``make release-run``, commit 4ba983f, which
+changes documents alone against 65cc19f), one at a time in the same build folder. A release
+allows nothing open, so each fails on TM2.c; every other check passed, ``record`` included (22
+of 22 figures within 2% of ``signoff.csv``). The extra benches do not count there, so coverage
+and mutants are the design's bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``--release`` (run 38)
+     - lines, branches, mutants, control mutants
+     - survivors
+   * - 1.0.2
+     - ``SIGNOFF FAIL``, 31 passed, ``drc`` failed on TM2.c alone (13 minutes)
+     - 99.0%, 96.5%, 29 of 30, 18 of 20
+     - 8, 98, 106
+   * - 1.1.2
+     - ``SIGNOFF FAIL``, 32 passed, ``drc`` failed on TM2.c alone (18 minutes)
+     - 99.0%, 96.5%, 29 of 30, 18 of 20
+     - 8, 98, 106
+   * - 1.0.2-L4
+     - ``SIGNOFF FAIL``, 31 passed, ``drc`` failed on TM2.c alone (18 minutes)
+     - 99.0%, 96.4%, 29 of 30, 18 of 20
+     - 8, 97, 105
+   * - 1.0.1-L4A
+     - ``SIGNOFF FAIL``, 31 passed, ``drc`` failed on TM2.c alone (14 minutes)
+     - 99.0%, 96.6%, 28 of 30, 18 of 20
+     - 8, 23, 97, 106
+
+The survivors are those of the earlier releases: the bank's ``macro_men`` without reset (the
+second bench's ``resets_inside`` catches it), the request synchronizer's output stage without
+reset (hidden by a reset of the specified length), ``!second_operation`` stuck at 0 in the BIST
+(the second bench's ``mbist_fault`` catches it) and, in 1.0.1-L4A, ``opd[12]`` in the
+estimator's saturation compare (``runs/014_release_1_0_l4a.rst``). The verdict lines, from
+``build/signoff/release-*/``::
+
+    SIGNOFF FAIL fringe_tracker (not signed off): 31 passed; failed: drc; not applicable: frozen, levels
+    SIGNOFF FAIL fringe_tracker_eco1 (not signed off): 32 passed; failed: drc; not applicable: levels
+    SIGNOFF FAIL fringe_tracker_l4 (not signed off): 31 passed; failed: drc; not applicable: frozen, levels
+    SIGNOFF FAIL fringe_tracker_l4a (not signed off): 31 passed; failed: drc; not applicable: frozen, levels
+
+and the one failed item of each: ``fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2
+density [%]: 25.00.'``. At the release bars ``drc`` leaves out the kit's extra rules ("this is
+a release of over 10,000 cells").
 
 CI passed its 29 steps on clean clones with an empty home folder of commit 55fb345 (24 minutes)
 and of commit f79b063 (17.2 minutes), each beside a whole sign-off run, and of commit f38a4c1
-alone (15.2 minutes, 912 s of steps); the later commits change documents only.
+alone (15.2 minutes, 912 s of steps), and of commit 4ba983f beside run 38's release runs
+(17.8 minutes); the commits after it change documents only.
 
 Not run or left open
 --------------------
 
-- The runs at the release bars of the four releases.
-- A clean-clone ``make signoff``; run 37 ran the same targets step by step in the working build.
+- A clean-clone ``make signoff``; runs 37 and 38 ran the same targets step by step in the working
+  build.
 - The kit's DRC and Magic decks beyond sign-off's, and capture and stuck-at coverage, as before.
 - A build that keeps the earlier releases' pin places.
 - The lane logic that run 34 found in bank 3's macro channel of 1.0.2 is still placed there; the

@@ -6,7 +6,7 @@ the specified uncertainty, in the ``func`` mode. Placed figures use ideal clocks
 the clock tree is not a sign-off figure. Area is the synthesized standard-cell area.
 
 ``signoff.csv`` holds the main figures of run 37's whole sign-offs of 1.0.2, 1.1.2, 1.0.2-L4 and
-1.0.1-L4A. The sign-off command wrote them (``SIGNOFF_ARGS=--record``, in the working build of
+1.0.1-L4A (run 38 wrote 1.1.2's again, unchanged). The sign-off command wrote them (``SIGNOFF_ARGS=--record``, in the working build of
 the layouts, one configuration after the other), and later whole runs are held to them within
 2%. Rows 5 to 8 give the synthesis of the RTL frozen at commit 2cf730f, 40,578 logic and 42,034
 cells in all; the RTL of run 33 on is that RTL with the three mends of
@@ -494,4 +494,16 @@ cells in all; the RTL of run 33 on is that RTL with the three mends of
      - 0 router; sign-off TM2.c only
      - 40,157 / 42,019 synthesized, 45,580 logic after layout (1.0.2)
      - 699,409 (synthesized); 959,814 (sign-off)
+     - ``015_release_1_0_2.rst``
+   * - 38
+     - 65cc19f (1.1.2's whole run), 4ba983f (release runs); layouts of run 37
+     - 2 and 4
+     - no new layout: 1.1.2's whole sign-off with ``--record`` again, OPEN on TM2.c alone (31 passed); each release at the release bars, FAIL on TM2.c alone (31 passed, 1.1.2 32), every other check passed
+     - +0.701 (1.0.2, 1.1.2), +0.323 (1.0.2-L4), +0.318 (1.0.1-L4A)
+     - 0
+     - +0.112 (1.0.2, 1.1.2), +0.111 (1.0.2-L4), +0.112 (1.0.1-L4A)
+     - as run 37
+     - sign-off TM2.c only
+     - as run 37
+     - as run 37
      - ``015_release_1_0_2.rst``
