@@ -177,8 +177,9 @@ on its own (a bad size or alignment, or a core reset) keeps the data of the
 core's last answer on ``ahb_hrdata``.
 
 The core's reset state reaches the slave through a synchronizer. A transfer
-whose address phase comes less than 3 ``clk_core`` cycles plus 2 ``clk_fabric``
-cycles after ``rst_core_n`` rises still gets ERROR. From the fourth rising edge
+whose address phase comes within 3 ``clk_core`` cycles plus 2 ``clk_fabric``
+cycles after ``rst_core_n`` rises (4 plus 3 when a synchronizer resolves late)
+may still get ERROR; a later one is taken. From the fourth rising edge
 of ``clk_fabric`` after ``rst_fabric_n`` rises, the slave takes every transfer. A
 transfer presented earlier may be ignored (OKAY, no effect), so the master
 presents none.
