@@ -330,8 +330,9 @@ a release of over 10,000 cells").
 
 CI passed its 29 steps on clean clones with an empty home folder of commit 55fb345 (24 minutes)
 and of commit f79b063 (17.2 minutes), each beside a whole sign-off run, and of commit f38a4c1
-alone (15.2 minutes, 912 s of steps), and of commit 4ba983f beside run 38's release runs
-(17.8 minutes); the commits after it change documents only.
+alone (15.2 minutes, 912 s of steps), of commit 4ba983f beside run 38's release runs (17.8
+minutes) and of commit 8c576fc alone (13.5 minutes); the commits after it change documents
+only.
 
 Not run or left open
 --------------------
